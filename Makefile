@@ -72,7 +72,7 @@ $(BUILD)/3_scan.odb: $(STAMPS)/scan.sig $(BUILD)/2_floorplan.odb
 	$(call run_stage,3_scan,$(OPENROAD) flow/scan.tcl)
 
 $(STAMPS)/global_place.sig: $(STAMPS)/scan.sig FORCE
-	$(call sign,global_place,$< $(COMMON_TCL) flow/global_place.tcl $(SDC),$(PLACE_SETTINGS))
+	$(call sign,global_place,$< $(COMMON_TCL) flow/global_place.tcl $(FLOW_SDC),$(PLACE_SETTINGS))
 
 $(BUILD)/4_global_place.odb: $(STAMPS)/global_place.sig $(BUILD)/3_scan.odb
 	$(call run_stage,4_global_place,$(OPENROAD) flow/global_place.tcl)

@@ -62,15 +62,21 @@ set_input_delay {*}$mac_arrival -min 0 $mac_inputs
 set_output_delay {*}$mac_arrival -max 550 $mac_outputs
 set_output_delay {*}$mac_arrival -min 0 $mac_outputs
 
-# South ring and scan ports
+# South ring port
 # The ring domain runs on scan_clk here.
 set scan_arrival [at_mean_arrival scan_clk]
-set south_inputs [get_ports {ring_in ring_shift ring_update scan_in[*]}]
-set south_outputs [get_ports {ring_out scan_out[*]}]
+set south_inputs [get_ports {ring_in ring_shift ring_update}]
+set south_outputs [get_ports ring_out]
 set_input_delay {*}$scan_arrival -max 4000 $south_inputs
 set_input_delay {*}$scan_arrival -min 0 $south_inputs
 set_output_delay {*}$scan_arrival -max 4000 $south_outputs
 set_output_delay {*}$scan_arrival -min 0 $south_outputs
+
+# Scan ports
+# The tester holds scan_in low through the capture (see the interface's test
+# pins), and scan_en is low, so no scan flop selects SI. The stitch gates each
+# scan_out with scan_en, so the outputs are constant here.
+set_case_analysis 0 [get_ports scan_in[*]]
 
 # Resets
 # The synchronizers are bypassed, so each reset pin reaches its domain's

@@ -184,7 +184,7 @@ at most a few gates.
      - in
      - 16
      - ``scan_clk``
-     - chain inputs
+     - chain inputs, held low outside shift
    * - ``scan_out``
      - out
      - 16
@@ -508,21 +508,25 @@ Test ports
      - ``test_mode``
      - ``scan_en``
      - ``scan_clk``
+     - ``scan_in``
      - ``scan_out``
    * - func
      - 0
      - 0
      - may stop
      - low
+     - low
    * - shift
      - 1
      - 1
      - 100 MHz
+     - chain inputs
      - chain outputs
    * - capture
      - 1
      - 0
      - held low from the last shift edge until ``scan_en`` rises
+     - low
      - low
 
 In test mode the reset pins drive the domain resets directly, bypassing their

@@ -1,10 +1,11 @@
 # Back-end stages, from the placed database to GDS and sign-off
 
-# Clock tree cells and the fast corner
-TREE_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-TREE_GROUPS = AO_?VT_SS_nldm_211120.lib.gz INVBUF_?VT_SS_nldm_220122.lib.gz SEQ_?VT_SS_nldm_220123.lib
-TREE_SLOW_LIBS = $(foreach group,$(TREE_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst ?,SL,$(group)))
-TREE_FAST_LIBS = $(subst _SS_,_FF_,$(TREE_SLOW_LIBS))
+# SLVT cells and the fast corner
+# SLVT serves the clock trees and the controllers, and setup repair after
+# the tree.
+SLVT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SLVT_SLOW_LIBS = $(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst ?,SL,$(group)))
+SLVT_FAST_LIBS = $(subst _SS_,_FF_,$(SLVT_SLOW_LIBS))
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 # Clock tree
@@ -12,7 +13,8 @@ CTS_CLUSTER_SIZE = 16
 CTS_CLUSTER_DIAMETER = 25
 CTS_OPTIONS =
 HOLD_MARGIN = 10
-CTS_SETTINGS = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS) $(HOLD_MARGIN) $(SETUP_MARGIN)
+TREE_SETTINGS = $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_OPTIONS)
+REPAIR_SETTINGS = $(HOLD_MARGIN) $(SETUP_MARGIN)
 
 # Routing
 CLOCK_LAYERS = M5-M7
@@ -31,14 +33,17 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 GDS_ALLOW_EMPTY = fake.*
 PYTHON_EXE ?= $(PYTHON)
 
-export TREE_LEF TREE_SLOW_LIBS TREE_FAST_LIBS FAST_LIBS HOLD_MARGIN DONT_USE
+FLOW_SCAN_SDC = constraints/func_scan.sdc
+
+export FLOW_SCAN_SDC SLVT_LEF SLVT_SLOW_LIBS SLVT_FAST_LIBS FAST_LIBS HOLD_MARGIN DONT_USE
 export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ECO_SPEF
 
 BACKEND_TCL = $(COMMON_TCL) flow/backend.tcl
 
-.PHONY: stitch cts route eco final gds clock_report cell_mix scan_shift backend_checks signoff
+.PHONY: stitch tree cts route eco final gds clock_report cell_mix scan_shift floorplan_final backend_checks signoff
 
 stitch: $(BUILD)/5_1_stitch.odb
+tree: $(BUILD)/5_2_tree.odb
 cts: $(BUILD)/5_2_cts.odb
 route: $(BUILD)/5_3_route.odb
 eco: $(BUILD)/5_4_eco.odb
@@ -47,19 +52,26 @@ gds: $(BUILD)/6_final.gds
 
 # Stitch the scan chains
 $(STAMPS)/stitch.sig: $(STAMPS)/place.sig FORCE
-	$(call sign,stitch,$< $(BACKEND_TCL) flow/scan_stitch.tcl $(FLOW_SDC),$(TREE_SLOW_LIBS) $(FAST_LIBS))
+	$(call sign,stitch,$< $(BACKEND_TCL) flow/scan_stitch.tcl $(FLOW_SDC) $(FLOW_SCAN_SDC),$(SLVT_SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/5_1_stitch.odb: $(STAMPS)/stitch.sig $(BUILD)/5_place.odb
 	$(call run_stage,5_1_stitch,$(OPENROAD) flow/scan_stitch.tcl)
 
 $(BUILD)/scan_chains.txt: $(BUILD)/5_1_stitch.odb
 
-# Build the clock trees and repair timing
-$(STAMPS)/cts.sig: $(STAMPS)/stitch.sig FORCE
-	$(call sign,cts,$< $(BACKEND_TCL) flow/cts.tcl,$(CTS_SETTINGS))
+# Build the clock trees
+$(STAMPS)/tree.sig: $(STAMPS)/stitch.sig FORCE
+	$(call sign,tree,$< $(BACKEND_TCL) flow/cts.tcl,$(TREE_SETTINGS))
 
-$(BUILD)/5_2_cts.odb: $(STAMPS)/cts.sig $(BUILD)/5_1_stitch.odb
-	$(call run_stage,5_2_cts,$(OPENROAD) flow/cts.tcl)
+$(BUILD)/5_2_tree.odb: $(STAMPS)/tree.sig $(BUILD)/5_1_stitch.odb
+	$(call run_stage,5_2_tree,$(OPENROAD) flow/cts.tcl)
+
+# Repair timing on the built trees
+$(STAMPS)/cts.sig: $(STAMPS)/tree.sig FORCE
+	$(call sign,cts,$< $(BACKEND_TCL) flow/cts_repair.tcl $(FLOW_SCAN_SDC),$(REPAIR_SETTINGS))
+
+$(BUILD)/5_2_cts.odb: $(STAMPS)/cts.sig $(BUILD)/5_2_tree.odb
+	$(call run_stage,5_2_cts,$(OPENROAD) flow/cts_repair.tcl)
 
 # Route
 $(STAMPS)/route.sig: $(STAMPS)/cts.sig FORCE
@@ -90,15 +102,15 @@ $(STAMPS)/gds.sig: $(STAMPS)/final.sig FORCE
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sig $(BUILD)/6_final.odb
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(TOP) \
-	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(TREE_LEF) $(MACRO_LEFS) \
+	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
 
 # Own checks on the final layout
-SCAN_LIBERTY = $(SLOW_LIBS) $(TREE_SLOW_LIBS)
+SCAN_LIBERTY = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
 SCAN_MODELS = rtl/models/fakeregfile_128x64.v rtl/models/fakeram7_256x256.v
 
 $(STAMPS)/checks.sig: $(STAMPS)/final.sig FORCE
-	$(call sign,checks,$< scripts/clock_report.tcl scripts/cell_mix.tcl tests/scan/shift.py $(SCAN_MODELS),)
+	$(call sign,checks,$< scripts/clock_report.tcl scripts/cell_mix.tcl flow/check_floorplan.tcl tests/scan/shift.py $(SCAN_MODELS),)
 
 # A report is kept only when its check passes, and the log always.
 $(BUILD)/reports/clock_report.txt: $(STAMPS)/checks.sig $(BUILD)/6_final.odb
@@ -118,15 +130,35 @@ $(BUILD)/reports/scan_shift.txt: $(STAMPS)/checks.sig $(BUILD)/6_final.odb
 	  --liberty $(SCAN_LIBERTY) --models $(SCAN_MODELS) --work $(BUILD)/scan_shift 2>&1 | tee $(LOGS)/scan_shift.log
 	cp $(LOGS)/scan_shift.log $@
 
+$(BUILD)/reports/floorplan_final.txt: $(STAMPS)/checks.sig $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	PLACED=$(BUILD)/6_final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/floorplan_final.log
+	cp $(LOGS)/floorplan_final.log $@
+
 clock_report: $(BUILD)/reports/clock_report.txt
 cell_mix: $(BUILD)/reports/cell_mix.txt
 scan_shift: $(BUILD)/reports/scan_shift.txt
-backend_checks: clock_report cell_mix scan_shift
+floorplan_final: $(BUILD)/reports/floorplan_final.txt
+
+# RTL checks that the layout does not change
+.PHONY: xprop occ
+xprop:
+	tests/xprop/run_xprop.sh
+occ:
+	tests/occ/run_occ.sh
+
+# Every own check runs, and the target fails if any of them failed.
+OWN_CHECKS = clock_report cell_mix scan_shift floorplan_final xprop occ
+backend_checks:
+	@failed="" ; for check in $(OWN_CHECKS) ; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check" ; done ; \
+	if [ -n "$$failed" ] ; then echo "own checks failed:$$failed" ; exit 1 ; fi ; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 # Sign off
-# The own checks run even when the command fails, and its verdict is
-# returned last.
+# The own checks run even when the command fails, and the target fails when
+# either does.
 signoff: $(BUILD)/6_final.gds
 	signoff run signoff/mousebird_bce.toml --out build/signoff-full ; echo $$? > $(BUILD)/signoff.status
-	$(MAKE) backend_checks
-	exit $$(cat $(BUILD)/signoff.status)
+	$(MAKE) backend_checks ; echo $$? > $(BUILD)/checks.status
+	test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(BUILD)/checks.status)" = 0

@@ -10,10 +10,10 @@ proc read_corner_libraries {} {
   suppress_message STA 1111
   suppress_message STA 1140
   define_corners slow fast
-  foreach lib [concat $::env(SLOW_LIBS) $::env(TREE_SLOW_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(SLOW_LIBS) $::env(SLVT_SLOW_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $::env(FAST_LIBS) $::env(TREE_FAST_LIBS) $::env(MACRO_LIBS)] {
+  foreach lib [concat $::env(FAST_LIBS) $::env(SLVT_FAST_LIBS) $::env(MACRO_LIBS)] {
     read_liberty -corner fast $lib
   }
 }
@@ -26,17 +26,31 @@ proc restrict_cells {args} {
   }
 }
 
+# Free SLVT for setup repair
+proc allow_slvt {} {
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use $::env(DONT_USE)
+}
+
+# Read the flow's constraints with the scan ports
+# The stitched scan ports have their own file, which the stages before
+# stitching never read.
+proc read_backend_constraints {} {
+  read_flow_constraints
+  read_constraints $::env(FLOW_SCAN_SDC)
+}
+
 # Load a back-end stage
 # ASAP7 has one RC set, so both corners take the platform's layer values.
 # Clock wires are estimated on M5, where the tree is routed.
 proc load_backend {database {tree_built 1}} {
   read_db $database
   if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
-    read_lef $::env(TREE_LEF)
+    read_lef $::env(SLVT_LEF)
   }
   read_corner_libraries
   set ::clock_tree_built $tree_built
-  read_flow_constraints
+  read_backend_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
   restrict_cells

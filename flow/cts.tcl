@@ -35,6 +35,35 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock gates and [dict size $clock_roots] clock muxes on SLVT"
 
+# Put each controller beside its clock pin
+# The placer pulls the controllers toward scan_clk, which every mux shares,
+# and had left the clk_mac controller on the south edge, 150 um from its
+# pin on the north edge. Every cell of a controller moves to the row next
+# to its pin, and the legalizer spreads them.
+set core [$block getCoreArea]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+dict for {root domain} $clock_roots {
+  set prefix "[lindex [split $root .] 0]."
+  set box [[lindex [[$block findBTerm clk_$domain] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] >= [$core yMax]} {
+    set y [expr {[$core yMax] - 2 * $row_height}]
+  } else {
+    set y [expr {[$core yMin] + $row_height}]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] != 0} continue
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts [format "cts: %d cells of %s moved beside clk_%s at %.1f um, %.1f um" $moved \
+    [string trimright $prefix .] $domain [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+detailed_placement
+
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well
 # ahead of the registers, so their pins join a register branch afterwards.
@@ -147,24 +176,7 @@ puts "cts: $trunk_count trunk nets on the wide rule"
 
 # Legalize the tree buffers
 detailed_placement
-estimate_parasitics -placement
-
-# Time from the built tree
-# The SDC is read again now that the tree exists, so that port delays
-# count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_flow_constraints
-estimate_parasitics -placement
-report_clock_skew > $build/reports/5_2_cts.skew.txt
-report_corners 5_2_cts_tree
-
-# Repair setup and hold at both corners
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
-detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
-report_corners 5_2_cts
-
-save_stage $build/5_2_cts.odb
+save_stage $build/5_2_tree.odb

@@ -52,7 +52,9 @@ foreach net [$block getNets] {
 # cells move.
 remove_fillers
 global_route -start_incremental
+allow_slvt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+restrict_cells
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
