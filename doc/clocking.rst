@@ -116,10 +116,10 @@ The tester must follow these rules:
 * ``scan_en`` stays low for at least 10 ns in capture, and the first shift edge
   comes at least 5 ns after ``scan_en`` rises.
 
-The controllers' own registers and the asynchronous stages of the reset
-synchronizers run on the functional clock ports or change asynchronously, so
-they are not scanned. The retiming stages of the reset synchronizers and every
-other register are on the domain clock nets and are scanned.
+The controllers' own registers run on the functional clock ports, and the
+reset synchronizers, retiming stages included, are bypassed in test mode, so
+none of them is scanned. Every other register is on a domain clock net and is
+scanned, and no chain ends on a synchronizer's first stage.
 
 Resets
 ------

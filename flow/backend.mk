@@ -18,7 +18,8 @@ REPAIR_SETTINGS = $(HOLD_MARGIN) $(SETUP_MARGIN)
 
 # Routing
 CLOCK_LAYERS = M5-M7
-ROUTE_ADJUSTMENT = 0.25
+ROUTE_ADJUSTMENT = 0.15
+ROUTE_ITERATIONS = 40
 ROUTE_SETTINGS = $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
 
 # ECO, with sign-off's parasitics when given
@@ -36,15 +37,16 @@ PYTHON_EXE ?= $(PYTHON)
 FLOW_SCAN_SDC = constraints/func_scan.sdc
 
 export FLOW_SCAN_SDC SLVT_LEF SLVT_SLOW_LIBS SLVT_FAST_LIBS FAST_LIBS HOLD_MARGIN DONT_USE
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ECO_SPEF
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_SPEF
 
 BACKEND_TCL = $(COMMON_TCL) flow/backend.tcl
 
-.PHONY: stitch tree cts route eco final gds clock_report cell_mix scan_shift floorplan_final backend_checks signoff
+.PHONY: stitch tree cts global_route route eco final gds clock_report cell_mix scan_shift floorplan_final backend_checks signoff
 
 stitch: $(BUILD)/5_1_stitch.odb
 tree: $(BUILD)/5_2_tree.odb
 cts: $(BUILD)/5_2_cts.odb
+global_route: $(BUILD)/5_3_global_route.odb
 route: $(BUILD)/5_3_route.odb
 eco: $(BUILD)/5_4_eco.odb
 final: $(BUILD)/6_final.odb
@@ -73,11 +75,18 @@ $(STAMPS)/cts.sig: $(STAMPS)/tree.sig FORCE
 $(BUILD)/5_2_cts.odb: $(STAMPS)/cts.sig $(BUILD)/5_2_tree.odb
 	$(call run_stage,5_2_cts,$(OPENROAD) flow/cts_repair.tcl)
 
-# Route
-$(STAMPS)/route.sig: $(STAMPS)/cts.sig FORCE
-	$(call sign,route,$< $(BACKEND_TCL) flow/route.tcl,$(ROUTE_SETTINGS))
+# Route globally
+$(STAMPS)/global_route.sig: $(STAMPS)/cts.sig FORCE
+	$(call sign,global_route,$< $(BACKEND_TCL) flow/global_route.tcl,$(ROUTE_SETTINGS))
 
-$(BUILD)/5_3_route.odb: $(STAMPS)/route.sig $(BUILD)/5_2_cts.odb
+$(BUILD)/5_3_global_route.odb: $(STAMPS)/global_route.sig $(BUILD)/5_2_cts.odb
+	$(call run_stage,5_3_global_route,$(OPENROAD) flow/global_route.tcl)
+
+# Route in detail
+$(STAMPS)/route.sig: $(STAMPS)/global_route.sig FORCE
+	$(call sign,route,$< $(BACKEND_TCL) flow/route.tcl,$(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
+
+$(BUILD)/5_3_route.odb: $(STAMPS)/route.sig $(BUILD)/5_3_global_route.odb
 	$(call run_stage,5_3_route,$(OPENROAD) flow/route.tcl)
 
 # Repair the last timing misses on the routed database

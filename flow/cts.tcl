@@ -35,23 +35,34 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock gates and [dict size $clock_roots] clock muxes on SLVT"
 
-# Put each controller beside its clock pin
-# The placer pulls the controllers toward scan_clk, which every mux shares,
-# and had left the clk_mac controller on the south edge, 150 um from its
-# pin on the north edge. Every cell of a controller moves to the row next
-# to its pin, and the legalizer spreads them.
 set core [$block getCoreArea]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-dict for {root domain} $clock_roots {
-  set prefix "[lindex [split $root .] 0]."
-  set box [[lindex [[$block findBTerm clk_$domain] getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {[$box yMin] >= [$core yMax]} {
-    set y [expr {[$core yMax] - 2 * $row_height}]
-  } else {
-    set y [expr {[$core yMin] + $row_height}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Put each controller at the middle of its domain
+# The tree builder moves each mux, the root of its tree, to the middle of
+# the domain's registers, which left the gate that drives it at its pin
+# with up to 115 um of unbuffered wire between them. The whole controller
+# now moves to the registers' centre, so that the long wire is the clock
+# port's net, which the tree builder buffers.
+set sums [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {[lindex $source 0] ne "root"} continue
+  lassign [center $inst] x y
+  dict update sums [lindex $source 1] sum {
+    if {![info exists sum]} {
+      set sum {0 0 0}
+    }
+    lassign $sum count sum_x sum_y
+    set sum [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
   }
+}
+dict for {root domain} $clock_roots {
+  lassign [dict get $sums $root] count sum_x sum_y
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  set prefix "[lindex [split $root .] 0]."
   set moved 0
   foreach inst [$block getInsts] {
     if {[string first $prefix [$inst getName]] != 0} continue
@@ -59,8 +70,37 @@ dict for {root domain} $clock_roots {
     $inst setPlacementStatus PLACED
     incr moved
   }
-  puts [format "cts: %d cells of %s moved beside clk_%s at %.1f um, %.1f um" $moved \
+  puts [format "cts: %d cells of %s moved to the middle of clk_%s at %.1f um, %.1f um" $moved \
     [string trimright $prefix .] $domain [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+array unset source_of
+
+# Buffer each clock port at its pin
+# The SDC's port driver is weak, and the port's net now runs to the middle
+# of the domain, so a strong buffer beside the pin takes that wire.
+set port_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
+dict for {root domain} $clock_roots {
+  set bterm [$block findBTerm clk_$domain]
+  set net [$bterm getNet]
+  set far [odb::dbNet_create $block "clk_${domain}_buffered"]
+  $far setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $far
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "clk_${domain}_port_buffer"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] >= [$core yMax]} {
+    set y [expr {[$core yMax] - 2 * $row_height}]
+  } else {
+    set y [expr {[$core yMin] + $row_height}]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: clk_$domain buffered at its pin"
 }
 detailed_placement
 
@@ -118,9 +158,14 @@ proc tree_nets {root} {
 }
 
 # Hang the SRAM clocks on the register tree
-# Each SRAM gets a buffer of its own beside its pins, fed from the same net
-# as the nearest leaf buffer that no clock gate has passed, so it sees the
-# registers' insertion without loading their leaf.
+# Each SRAM gets a strong buffer of its own beside its clock pin, fed from
+# the nearest net of the register tree above its leaves and ahead of every
+# clock gate. The SRAMs then clock one or more tree levels ahead of the
+# registers, which pays for most of the 50 ps hold that their inputs need at
+# every corner and gives their read data the same time, at the cost of slack
+# on their short input paths. A leaf net was tried first, and its nearest
+# leaf for one SRAM lay 60 um away, which clocked it 83 ps late at FF.
+set macro_buffer [$db findMaster BUFx12f_ASAP7_75t_SL]
 set macro_pins [dict create]
 foreach entry $macro_clocks {
   lassign $entry iterm root
@@ -129,23 +174,23 @@ foreach entry $macro_clocks {
 dict for {key iterms} $macro_pins {
   lassign $key name root
   lassign [[lindex $iterms 0] getAvgXY] - x y
-  set best {}
+  set feed {}
   set best_distance 1e18
   foreach entry [tree_nets $root] {
     lassign $entry net sinks registers
-    if {!$registers} continue
+    if {$registers || [string match clknet_macro_* [$net getName]]} continue
     set driver [driver_of $net]
     if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} continue
     lassign [center [$driver getInst]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance < $best_distance} {
-      set best [$driver getInst]
+      set feed $net
       set best_distance $distance
     }
   }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_[string map {\\ {} . _ [ _ ] {}} $name]"]
-  set net [odb::dbNet_create $block "clknet_macro_[string map {\\ {} . _ [ _ ] {}} $name]"]
+  set label [string map {\\ {} . _ [ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $macro_buffer "clkbuf_macro_$label"]
+  set net [odb::dbNet_create $block "clknet_macro_$label"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net

@@ -1,0 +1,26 @@
+# Global routing
+
+source flow/backend.tcl
+load_backend $build/5_2_cts.odb
+
+# Set the routing layers
+# Signals route on M2 to M7, with M1 left to pin access, and the clock
+# trees on M5 to M7, where their wire estimate was taken. M8 and M9 carry
+# only the supply mesh.
+set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+
+# Route globally
+# Without -allow_congestion the router stops on any overflow that it
+# cannot remove, so detailed routing never starts on a congested guide.
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $build/reports/5_3_congestion.rpt
+
+# Repair antennas
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing here
+# and stays as the step that other rules would need.
+repair_antennas -iterations 5 -ratio_margin 20
+
+estimate_parasitics -global_routing
+report_corners 5_3_global_route
+save_stage $build/5_3_global_route.odb
