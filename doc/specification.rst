@@ -501,12 +501,25 @@ speed.
 
 The design has full scan with SDFH flip-flops, whose QN output inverts the
 data between stages. There are 16 chains of balanced length, each inside one
-domain (about 12 in ``clk_smp``, 3 in ``clk_mac`` and 1 in ``clk_ring``, set
-from the flip-flop counts), and none ends on the first stage of a
-synchronizer. Which registers of the controllers and reset synchronizers stay
+domain and none ending on the first stage of a synchronizer. The flow shares
+the chains out by flip-flop count, so that the longest chain is as short as the
+counts allow: 11 chains of 1,162 or 1,163 flip-flops in ``clk_smp``, 4 of 1,085
+or 1,086 in ``clk_mac`` and 1 of 261 in ``clk_ring``. The plan's split of 12, 3
+and 1 would have made the ``clk_mac`` chains 1,448 long. Which registers of the controllers and reset synchronizers stay
 outside the chains is given in :doc:`clocking`. The SRAMs are not scanned. The
 scan ports stand in the RTL with ``scan_out`` tied low and are connected when
 the chains are inserted.
+
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit ``eb36df6``, with ``LAGS`` at 10. Its
+synthesis gives 129,837 cells and 24,253 µm² of chip area with the ten
+macros. The floorplan stage counts 16,547 µm² of standard cells and 7,833 µm²
+of macros, and the core of 301.3 x 150.7 µm follows from that area at 54%
+starting utilization. A later change to ``rtl/`` needs a
+reason from a report, a review finding or a failing test, and is named with it
+in the design review.
 
 Unit chapters
 -------------

@@ -16,6 +16,22 @@ set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $build/reports/5_3_congestion.rpt
 
+# Repair timing on the global routes
+# Setup read 74 ps worse on the global routes than on the placement's
+# estimate, all of it in clk_mac's solver paths, so it is repaired here
+# rather than on the routed database. The cells that the repair adds or moves
+# are legalized and their nets routed again.
+estimate_parasitics -global_routing
+report_corners 5_3_global_route_before
+allow_slvt
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+restrict_cells
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_3_congestion_repaired.rpt
+global_connect
+
 # Repair antennas
 # The ASAP7 technology LEF has no antenna rules, so this finds nothing here
 # and stays as the step that other rules would need.
