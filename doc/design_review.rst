@@ -73,7 +73,7 @@ their ``+test`` argument. A run marked as planned has not been made yet.
      - Every mode's constraints failed to read.
      - serious as written
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` in every mode, and no asynchronous clock groups.
-     - ``signoff run --early`` in CI on every mode (planned for the first full pass, not run)
+     - ``signoff run --early`` in CI, which reads every mode's constraints on the placed database and passes, and the full sign-off run of run full-1 on the routed layout
    * - R10
      - The preamble length could be read as 64 symbols for each repetition
      - With 8-cycle repetitions, the 16-cycle accumulation mixes payload into rep 2.
@@ -91,13 +91,13 @@ their ``+test`` argument. A run marked as planned has not been made yet.
      - 1,000 - 500 - 30 ps was counted from the clock port.
      - not a fault
      - Port budgets count from the mean clock arrival at the port registers. The port registers get balanced branches, and sign-off limits their spread.
-     - sign-off clock check after clock tree synthesis (planned for the first full pass, not run)
+     - the sign-off clock check on the routed layout of run full-1, in every mode at SS and FF
    * - R13
      - The insertion target had no margin
      - Controller 55 ps, tree 260 to 300 ps and leaf gate 55 ps give about 370 ps in LVT.
      - serious
      - SLVT on controllers, tree buffers and leaf gates only, with a budget of 55 + 230 + 55 ps and a flow target of 330 ps.
-     - skew and insertion script after clock tree synthesis, for each domain from port to sink (planned for the first full pass, not run)
+     - ``scripts/clock_report.tcl`` on the trees of runs tree-1 to tree-3 and on the routed layout of run full-1, for each domain from port to sink at SS and FF (the runs are recorded with the clock trees in the run records)
    * - R14
      - The cell area estimate was too low for the registers listed
      - 10,947 flip-flops alone take 4,000 µm² of the 8,000 assumed.

@@ -1,5 +1,6 @@
 include = "signoff/mousebird_bce.limits.toml"
 design = "design.json"
+patience = 4                   # 150,000 cells after the tree and repairs
 
 [vars]
 database = "6_final"
