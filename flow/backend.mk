@@ -21,11 +21,18 @@ CLOCK_LAYERS = M5-M7
 # A layer adjustment of 0.15 left overflow after 50 rounds, where 0.0 left
 # none, with 34% of M2 and 32% of M3 in use.
 ROUTE_ADJUSTMENT = 0.0
-ROUTE_ITERATIONS = 40
+# Rounds of detailed routing
+# Forty rounds took 2 h 3 min with 14 threads and ended at 394 violations,
+# against 843 after 13 rounds and 53 minutes.
+ROUTE_ITERATIONS = 12
 ROUTE_SETTINGS = $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
 
 # ECO, with sign-off's parasitics when given
+# The ECO's detailed routing touches few nets, so it takes fewer rounds.
 ECO_SPEF ?=
+# ECO=0 keeps the routed database and its misses, for a pass that must end early.
+ECO ?= 1
+ECO_ROUTE_ITERATIONS = 10
 
 # Stream-out
 # The fakeram and fakeregfile macros ship no layout, so they stay empty.
@@ -39,7 +46,7 @@ PYTHON_EXE ?= $(PYTHON)
 FLOW_SCAN_SDC = constraints/func_scan.sdc
 
 export FLOW_SCAN_SDC SLVT_LEF SLVT_SLOW_LIBS SLVT_FAST_LIBS FAST_LIBS HOLD_MARGIN DONT_USE
-export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_SPEF
+export CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_ROUTE_ITERATIONS ECO_SPEF ECO
 
 BACKEND_TCL = $(COMMON_TCL) flow/backend.tcl
 
@@ -93,7 +100,7 @@ $(BUILD)/5_3_route.odb: $(STAMPS)/route.sig $(BUILD)/5_3_global_route.odb
 
 # Repair the last timing misses on the routed database
 $(STAMPS)/eco.sig: $(STAMPS)/route.sig FORCE
-	$(call sign,eco,$< $(BACKEND_TCL) flow/eco.tcl $(ECO_SPEF),$(HOLD_MARGIN) $(SETUP_MARGIN))
+	$(call sign,eco,$< $(BACKEND_TCL) flow/eco.tcl $(ECO_SPEF),$(HOLD_MARGIN) $(SETUP_MARGIN) $(ECO_ROUTE_ITERATIONS) $(ECO))
 
 $(BUILD)/5_4_eco.odb: $(STAMPS)/eco.sig $(BUILD)/5_3_route.odb
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
@@ -115,6 +122,12 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sig $(BUILD)/6_final.odb
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD)/6_final.def --top $(TOP) \
 	  --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(SLVT_LEF) $(MACRO_LEFS) \
 	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@)
+
+# Routed layout picture
+ROUTED_IMAGE ?= runs/routed.png
+.PHONY: routed_image
+routed_image: $(BUILD)/6_final.gds
+	$(PYTHON_EXE) flow/gds_image.py --gds $(BUILD)/6_final.gds --out $(ROUTED_IMAGE)
 
 # Own checks on the final layout
 SCAN_LIBERTY = $(SLOW_LIBS) $(SLVT_SLOW_LIBS)
@@ -170,6 +183,6 @@ backend_checks:
 # The own checks run even when the command fails, and the target fails when
 # either does.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/mousebird_bce.toml --out build/signoff-full ; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/mousebird_bce.toml -j $(THREADS) --out build/signoff-full ; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) backend_checks ; echo $$? > $(BUILD)/checks.status
 	test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(BUILD)/checks.status)" = 0

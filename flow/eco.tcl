@@ -25,6 +25,11 @@ if {$setup >= 0 && $hold >= 0} {
   file copy -force $build/5_3_route.odb $build/5_4_eco.odb
   exit
 }
+if {!$::env(ECO)} {
+  puts [format "eco: skipped with ECO=0, setup %.1f ps and hold %.1f ps stand" $setup $hold]
+  file copy -force $build/5_3_route.odb $build/5_4_eco.odb
+  exit
+}
 
 # Record the netlist before the round
 # A net is rerouted when its pins change or a cell on it moves or is
@@ -85,9 +90,10 @@ puts "eco: $changed nets to reroute"
 # Route the changes
 global_route -end_incremental
 detailed_route \
-  -output_drc $build/reports/5_4_eco.drc -droute_end_iter 64 -verbose 1
+  -output_drc $build/reports/5_4_eco.drc -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 puts "eco: [detailed_route_num_drvs] violations after detailed routing"
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 

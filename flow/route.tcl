@@ -10,9 +10,13 @@ detailed_route \
   -output_drc $build/reports/5_3_route.drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+write_db $build/5_3_detail_route.odb
 
 # Fill the rows
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so the rows take fillers of
+# all three flavours.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
 global_connect
 

@@ -12,3 +12,14 @@ place-5,global placement,10,,-117.3,-5170.0,-6.4,0.10,,26295,saved; scan_en buff
 place-5,detailed placement,10,134539,2.8,0.0,-6.3,,,26295,saved; setup met at SS with ideal clocks
 cts-trial-1,clock tree,12,,-129.4,-214.0,4.2,,,29689,insertion 461/599 ps and clk_mac skew 143 ps over their limits; global route stopped with overflow
 stitch-2,scan stitch,10,,,,,,,,failed: scan_in unconstrained after stitching
+place-6,detailed placement,10,134539,2.8,0.0,-6.3,,,26295,saved; rebuilt from synthesis, equal to place-5
+stitch-3,scan stitch,10,,,,,,,,failed: 16 chain heads unconstrained behind a false path on scan_in
+stitch-5,scan stitch,10,,,,,,,,saved; scan_in held low by case analysis outside shift; 11/4/1 chains
+tree-1,clock tree,10,,,,,,,,controllers beside their pins; SS insertion 494/437 ps and skew 90/67 ps (smp/mac)
+tree-2,clock tree,10,,,,,,,,controllers in the middle of their domains; SS insertion 536/468 ps and skew 72/64 ps
+tree-3,clock tree,10,,,,,,,,saved; buffers beside the clock pins; SS insertion 457/500 ps and skew 59/83 ps
+cts-1,clock tree repair,10,147995,-2.3,-9.8,8.4,,,27794,SRAMs clocked from leaf nets; 11853 hold buffers
+cts-2,clock tree repair,10,,-0.9,-1.0,6.5,,,27619,saved; SRAMs clocked ahead of the leaves; 9091 hold buffers
+groute-1,global route,10,,,,,,,,stopped: overflow left after 48 of 50 rounds at a layer adjustment of 0.15
+groute-2,global route,10,,-1.4,-5.5,10.0,0,,27650,saved; adjustment 0.0; repaired on the global routes from -74.5 ps
+route-1,detailed route,10,,,,,,394,,database lost: filler placement stopped on the LVT and SLVT implants after 40 rounds (2 h 3 min)
