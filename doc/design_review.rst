@@ -55,7 +55,7 @@ their ``+test`` argument. A run marked as planned has not been made yet.
      - ``rst_mac_n`` alone with the tap toggle at 1 makes the sample side send four beats of a reset register, and a Gray pointer reset from 011 to 000 pops a stale descriptor.
      - serious
      - Both sides of every crossing are reset when either domain is, and each side starts a transfer only after it has seen the other out of reset (refined by S3 and S5).
-     - ``test=reset_transfer`` (each fast reset alone, at minimum length, in every cycle of the grant, status, result and tap transfers), ``test=reset_ring`` (a reset of the ring or of ``clk_mac`` in every ``clk_mac`` cycle of a table handover), ``test=reset_smp``, ``test=reset_mac``, ``test=reset_all``, and the gate-level runs from random start states (planned for the first full pass, not run)
+     - ``test=reset_transfer`` (each fast reset alone, at minimum length, in every cycle of the grant, status, result and tap transfers), ``test=reset_ring`` (a reset of the ring or of ``clk_mac`` in every ``clk_mac`` cycle of a table handover), ``test=reset_smp``, ``test=reset_mac``, ``test=reset_all``, and sign-off's gate-level runs from three random starts and all ones in run full-1, where ``test=reset_edge`` fails on the final netlist (listed in the pending list)
    * - R7
      - The history sweep after ``rst_mac_n`` overlapped the first solves
      - A grant for ONU 200 taken in the first cycle after reset reads an uncleared row, and the sweep later erases its new record.
@@ -85,7 +85,7 @@ their ``+test`` argument. A run marked as planned has not been made yet.
      - The east zone was 48 µm for 33.4 µm of macros, two pin channels and a 14 µm register strip, and the solver had an 18 x 84 µm slot for about 1,800 µm² of cells.
      - serious
      - Zones are sized from footprints, with the east zone about 67 µm and the solver beside ``result_hold``. Short rows get taps by script.
-     - the floorplan stage of the first full-size run, which placed the 10 macros legally, and the floorplan check, which passed on that database and failed on a moved pin as it must
+     - the floorplan stage of the first full-size run, which placed the 10 macros legally, and the floorplan check, which passed on that database and failed on a moved pin as it must, and the floorplan check and sign-off's macro and placement checks on the routed layout of run full-1
    * - R12
      - The east output budget was said to fail with 350 ps of insertion
      - 1,000 - 500 - 30 ps was counted from the clock port.

@@ -41,6 +41,7 @@ set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set used [expr {$used + double([$box getDX]) * [$box getDY]}]
   if {[$master isBlock]} {
@@ -235,7 +236,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach {layer} [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
+
+  # Walk the routed wire's segments and vias
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers [dict create]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      dict set layers [$layer getName] 1
+    }
+  }
+  foreach layer [dict keys $layers] {
     if {[[$tech findLayer $layer] getRoutingLevel] > 7} {
       lappend layers_wrong "net [$net getName] on $layer"
     }

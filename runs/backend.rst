@@ -137,3 +137,24 @@ routing was lost. The stage now writes the routed database before it fills,
 and fills with all three flavours (tried on the global routing database first:
 573,416 fillers placed, placement clean). Because the session's time was short,
 the second detailed route (route-2) runs 12 rounds.
+
+The second detailed route (route-2) ran 12 rounds in 67 minutes (the stage
+4,009 s with pin access, filling and extraction) and ended at 843
+violations. Filling placed 573,416 cells. On the extracted routes, timing at
+both corners read:
+
+.. code-block:: text
+
+   route: 843 violations after detailed routing
+   timing: setup WNS -104.3 ps, TNS -11210.0 ps, hold WNS -6.9 ps
+
+Every worst setup path starts at ``u_solver.hold_lag_select[1]_reg`` in
+``clk_mac`` and ends at the lane operands and the window banks (-104.3,
+-87.6 and -83.1 ps). The register selects among the held lags for every lane
+and window, and its routed fan-out is long. Splitting it into copies near
+its loads, or an ECO that clones its drivers, is the fix; neither was made in
+this pass. The worst hold paths (-6.9 ps at FF) end in the solver's weight
+unit and tap set.
+
+The ECO stage ran with ``ECO=0``, because the session's time was short, so
+the final database is the routed one and its misses stand.

@@ -23,3 +23,5 @@ cts-2,clock tree repair,10,,-0.9,-1.0,6.5,,,27619,saved; SRAMs clocked ahead of 
 groute-1,global route,10,,,,,,,,stopped: overflow left after 48 of 50 rounds at a layer adjustment of 0.15
 groute-2,global route,10,,-1.4,-5.5,10.0,0,,27650,saved; adjustment 0.0; repaired on the global routes from -74.5 ps
 route-1,detailed route,10,,,,,,394,,database lost: filler placement stopped on the LVT and SLVT implants after 40 rounds (2 h 3 min)
+route-2,detailed route,10,,-104.3,-11210.0,-6.9,,843,27650,saved; 12 rounds in 67 min; ECO stage skipped with ECO=0
+full-1,sign-off,10,145707,-104.3,-11210.0,-102.1,,269,,signoff run on the final layout in every mode; misses in signoff/pending
