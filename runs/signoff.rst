@@ -3,7 +3,9 @@ Sign-off of the first full pass
 
 ``signoff run signoff/mousebird_bce.toml -j 14 --record`` ran on the final
 layout of run full-1 (routed in route-2, ECO stage skipped with ``ECO=0``),
-in the func, shift and capture modes at SS, TT and FF. The own checks ran on
+in the func, shift and capture modes at SS, TT and FF. The run had not ended
+when the pass landed, so eight checks gave no verdict and the run gave no
+final line. The own checks ran on
 the same database beside it. The worst setup and hold path of every mode and
 corner is in ``runs/worst_paths.txt``, written by ``scripts/path_excerpts.py``
 from the run.
@@ -47,6 +49,12 @@ Results by check
    * - ir
      - fail
      - 4.07% on VDD and 4.17% on VSS against 2.5%, at ``u_delay_line.ram[6]``
+   * - routing
+     - fail
+     - 843 markers, 828 of them Rect_Only on M5 on clock nets under the trunk's wide rule (3,056 s)
+   * - clocks, sdc, constrained, exceptions, levels, goals, faults, record
+     - not reported
+     - still running when the pass had to land; the SDC audits of shift and capture at SS had run for over 40 minutes, and no ``runs/signoff.csv`` was written
    * - antenna, frozen, rebuilt
      - N/A
      - no antenna rules in the kit; nothing frozen or rebuilt

@@ -11,7 +11,9 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 **Status: not signed off.** The first full pass is made: the design is placed, scanned, clock-tree
 built, routed on M2 to M7 and streamed to GDS at full size, and `signoff run` has judged it in every mode at SS, TT
-and FF. Its misses stand in `signoff/pending` and `runs/signoff.rst`; the largest are setup (-104 ps at SS), hold in
+and FF, though the run had not ended when these figures were taken: clocks, sdc, constrained, exceptions,
+levels, goals, faults and record gave no verdict yet, so the run has no final line. Its misses stand in
+`signoff/pending` and `runs/signoff.rst`; the largest are setup (-104 ps at SS), hold in
 shift mode, IR drop (4.2%), slew at the ring test mux, 269 DRC markers on the clock trunk rule and 843 router
 violations. See [What is closed and open](#what-is-closed-and-open).
 
@@ -66,13 +68,15 @@ Closed:
   check pass on the final layout or the frozen RTL.
 
 Open (each with its figure in `signoff/pending`):
+- Sign-off gave no verdict yet on clocks, sdc, constrained, exceptions, levels, goals, faults and record; the run
+  must be repeated to the end, with `--record` for `runs/signoff.csv`.
 - The block is not signed off. The ECO stage was skipped in this pass (`ECO=0`), so every timing miss of the routed
   database stands: setup -104.3 ps from one high-fanout solver select register, small hold misses in func, and hold
   misses in shift mode on crossings, which the flow never times.
 - Insertion delay misses 350 ps at SS in both fast domains, and `clk_mac` skew misses 80 ps at SS by 3.4 ps.
 - Static IR drop is 4.1% at the register files, against 2.5%.
 - DRC: the clock trunk rule's widths are even multiples of the minimum width, which the deck bars (269 markers).
-  The router left 843 violations after 12 rounds; the sign-off routing check's figure is in `runs/signoff.rst`.
+  The router left 843 violations after 12 rounds, 828 of them Rect_Only on M5 on the same trunk nets.
 - Slew at the ring test mux, and 89 ports without a buffer.
 - The `rtl` check finds the final netlist different from the RTL at `mac_grant_ready` and in 1,510 register next
   states, although synthesis and layout are proved equal; the cause is not found. The bench's `test=reset_edge`
