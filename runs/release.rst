@@ -1,14 +1,60 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit ``6fcb6e0``. Its layout is run rel-b, the flow of commit
+Release 1.0 is commit ``bacb4e8``. Its layout is the flow of commit
 ``0a83eca`` (the frozen outline with a 16 µm column between history SRAM B and
-the register files, and the ECO's shift pass), built with 8 threads. The
-sign-off run of ``make signoff`` on it ended with SIGNOFF FAIL. The block is
-not signed off.
+the register files, and the ECO's shift pass), and its committed views are
+those of that layout. Run rel-c is one uninterrupted ``make signoff THREADS=8``
+from a clean checkout of ``bacb4e8``. It repeated the layout and every
+sign-off figure of run rel-b below, which had been built in steps, and ended
+with SIGNOFF OPEN: 25 checks pass, and mutants, slack, clocks and electrical
+stay open on their pending rows. The block is not signed off.
+
+Run rel-c
+---------
+
+The checkout was cloned at ``/work/rel-c``, so that sign-off found the locked
+limits beside it, and ``make signoff THREADS=8`` ran from synthesis to the own
+checks without a stop (02:52 to 07:20). A second run shared the machine from
+04:06 on, so the stage times below are longer than rel-b's.
+
+.. code-block:: text
+
+   1_synth 150 s  2_floorplan 88 s  3_scan 88 s  4_global_place 1160 s  5_place 154 s  5_1_stitch 202 s
+   5_2_tree 252 s  5_2_reorder 256 s  5_2_cts 316 s  5_2_shift 215 s  5_3_global_route 1192 s
+   5_3_route 4289 s  5_4_eco 397 s  5_4_eco_shift 162 s  6_final 403 s  6_gds 22 s  views 657 s
+
+   5_2_cts           timing: setup WNS -1.2 ps, TNS -1.2 ps, hold WNS 8.3 ps     (7,062 hold buffers)
+   5_2_shift         timing: setup WNS 1392.8 ps, TNS 0.0 ps, hold WNS 6.4 ps   (1,008 hold buffers)
+   5_3_global_route  timing: setup WNS -12.5 ps, TNS -12.5 ps, hold WNS 5.7 ps  (617 hold buffers, no overflow)
+   route             44399, 8333, 6080, 335, 75, 11, 5, 5, 0 violations by round
+   5_3_route         timing: setup WNS -43.6 ps, TNS -1820.7 ps, hold WNS -7.9 ps
+
+   SIGNOFF OPEN mousebird_bce (not signed off): 25 passed; open: mutants, slack, clocks, electrical;
+     not applicable: frozen, antenna, levels, faults, record
+
+Every stage figure above equals rel-b's. ``--record`` wrote the 16 figures of
+``runs/signoff.csv`` again, and the file did not change. The checks that
+failed in rel-b only on their removed pending rows, routing and LVS, pass, and
+``lock`` passes. The sign-off took 80 minutes, most of it in the routing check
+(4,790 s) while the other run routed.
+
+The own checks followed. ``clock_report`` failed with rel-b's figures (SS
+insertion 410.7 ps on ``clk_smp`` and 376.1 ps on ``clk_mac``, skew 104.2 and
+102.8 ps at SS and 94.4 and 109.1 ps at FF), so ``make signoff`` ended with
+exit status 2. ``cell_mix`` (SLVT 3.3%), ``scan_shift`` (16 chains, 3,496 shift
+cycles), ``floorplan_final`` (8 of 8), ``xprop`` and ``occ`` passed. ``occ``
+passed within the run this time, with the two buffer models of commit
+``4e23574``: 2,000 captures for each of four seeds on the RTL and on the final
+netlist at SS and FF, exactly two pulses each from the selected controller,
+narrowest phase 471.6 ps against 75 ps, and the shortened pulse failed as it
+must.
+
+Run rel-b
+---------
 
 How the run was made
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The checkout was cloned clean at commit ``9626f11`` and built with ``make
 views`` (7 threads) from synthesis to the hand-off views. It was then moved
@@ -17,9 +63,7 @@ views`` (8 threads) rebuilt the ECO, final, GDS and view stages, because the
 stages rerun on their inputs' content and every earlier stage's inputs were
 unchanged. The views were committed in ``6fcb6e0``, the checkout moved to it,
 and ``make signoff THREADS=8`` ran the sign-off (``signoff run -j 8 --record``)
-and the own checks with nothing left to rebuild. One uninterrupted ``make
-signoff`` from a clean checkout of ``6fcb6e0`` was not run: it takes about
-four hours with its checks.
+and the own checks with nothing left to rebuild. Run rel-c repeated it as one uninterrupted run.
 
 A sign-off of the same routed database with the ECO's first version ran before
 (the probe below). It found the hold misses that the ECO's second version
@@ -44,7 +88,7 @@ The final layout has 148,371 cells and 27,745 µm² of cells (61% of the core),
 with 4,936 SLVT cells (3.3%).
 
 Verdict and checks
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -85,7 +129,7 @@ Verdict and checks
 ``--release`` was not run, because the verdict is not SIGNOFF PASS.
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +157,7 @@ Own checks
      - The run stopped at ``no simulation model tests/cells/BUFx12_ASAP7_75t_R.sv``, a cell type that this layout's repair put in the controllers' fan-in. With that model and ``BUFx24_ASAP7_75t_L`` added, ``make occ`` was repeated on the same netlist and SPEF and passed: 2,000 captures for each of four seeds on the RTL and on the final netlist at SS and FF, exactly two pulses each from the selected controller, narrowest phase 471.6 ps against the 75 ps limit, and the shortened pulse failed as it must.
 
 Capture mode by domain
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Capture at speed is timed with the functional periods, 1.0 ns on ``clk_smp``
 and 1.25 ns on ``clk_mac``, and closes in both domains at both corners.
@@ -145,7 +189,7 @@ ring domain on ``scan_clk`` at the shift rate, with that reason written beside
 them and in the clocking chapter.
 
 Probe and ECO
--------------
+~~~~~~~~~~~~~
 
 The probe sign-off ran on the same routed database with the ECO of commit
 ``9626f11``, which mended setup but left hold at FF:
@@ -175,7 +219,5 @@ Not run
 -------
 
 - ``signoff run --release``, since the verdict is not SIGNOFF PASS.
-- One uninterrupted ``make signoff`` from a clean checkout of the release
-  commit (see above).
 - A sign-off of run rel-a, the rebuild of the old floorplan, which repeated
   full-5's figures to global routing and its 7 router markers.

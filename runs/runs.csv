@@ -54,3 +54,13 @@ rel-b,global route,10,148371,-12.5,-12.5,5.7,0,,,repaired from -259.1 ps; 617 ho
 rel-b,detailed route,10,,-43.6,-1820.7,-7.9,,0,,8 rounds; no marker
 rel-b,eco,10,148371,7.3,0.0,0.1,,0,27745,59 swaps in func (2 launch gates SLVT to LVT) and 16 in shift; shift hold -7.1 to +0.1 ps
 eco-port,eco,10,,,,,,,,shift pass with every input 10 ps early on rel-b: ring_update stayed at -14.6 ps in that view and 66 input registers were slowed for margin alone; stopped and not kept
+rel-c,clock tree repair,10,,-1.2,-1.2,8.3,,,,clean checkout of bacb4e8 with make signoff THREADS=8; 7062 hold buffers as rel-b
+rel-c,global route,10,148371,-12.5,-12.5,5.7,0,,,as rel-b; 617 hold buffers
+rel-c,detailed route,10,,-43.6,-1820.7,-7.9,,0,,as rel-b; no marker
+rel-c,eco,10,148371,7.3,0.0,0.1,,0,27745,as rel-b
+rel-c,sign-off,10,148371,7.3,0.0,-4.0,,0,27745,SIGNOFF OPEN: 25 passed; mutants slack clocks electrical open as in rel-b; every figure equals rel-b's
+tree-18,clock tree,10,,,,,,,,clk_mac 796.7 ps insertion and 505.8 ps skew at SS: gate copies at every leaf overloaded the nets above; not kept
+tree-19,clock tree,10,,,,,,,,clk_smp 472.9 ps and 56.2 ps at SS (clk_mac 432.5 and 48.4): gates split into groups of 12 within 20 um and balanced as sinks; kept
+tree-20,clock tree,10,,,,,,,,clk_smp 518.7 ps and 52.3 ps at SS: groups of 8 within 15 um; not kept
+tree-21,clock tree,10,,,,,,,,clk_smp 473.4 ps and 56.1 ps at SS: groups of 16 within 25 um; not kept
+tree-22,clock tree,10,,,,,,,,clk_smp 433.1 ps and 105.5 ps at SS: groups of 12 with -clk_nets ending at the gates; not kept

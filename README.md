@@ -9,14 +9,14 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
-**Status: not signed off.** Release 1.0 (commit `6fcb6e0`) is the layout of run rel-b, built at full size inside
-the outline frozen at RTL freeze (305.64 x 152.82 µm) and judged by `make signoff`, whose `signoff run` gave
-SIGNOFF FAIL. Routing and LVS are clean (the run failed them only on pending rows that they had closed, which are
-now removed), and every setup and hold path of the three modes meets at SS and FF but one input in shift (-4.0 ps at
-FF). The commits after `6fcb6e0` change only records, documents, the pending list and simulation models, not the
-layout or its views. Clock skew, insertion and clock slew,
-one slew pin and the mutant draw stay open. See [What is closed and open](#what-is-closed-and-open) and
-`runs/release.rst`.
+**Status: not signed off.** Release 1.0 is commit `bacb4e8`, the layout of the flow of commit `0a83eca`, built at
+full size inside the outline frozen at RTL freeze (305.64 x 152.82 µm). One uninterrupted `make signoff THREADS=8`
+from a clean checkout of it (run rel-c) gave SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, IR drop and
+the rebuilt views, and every setup and hold path of the three modes meets at SS and FF but one input in shift
+(-4.0 ps at FF). Clock skew, insertion and clock slew, one slew pin and the mutant draw stay open. Run rel-c repeated
+every figure of run rel-b, the earlier build of the same layout in steps. See
+[What is closed and open](#what-is-closed-and-open), `runs/release.rst` and, for the work since the release,
+[After release 1.0](#after-release-10).
 
 ## RTL freeze
 
@@ -27,10 +27,10 @@ solver's lag select is copied for each of the 16 fields of the result hold (comm
 
 ## Targets and results
 
-Every figure comes from the release run on run rel-b's layout (flow of commit `0a83eca`, 8 threads): sign-off
-figures from its `signoff run -j 8 --record` (recorded in `runs/signoff.csv`, worst paths in `runs/worst_paths.txt`
-and `runs/path_groups.txt`), own figures from the checks that `make signoff` ran after it, and bench figures from
-the sign-off's bench runs.
+Every figure comes from run rel-c, `make signoff THREADS=8` on a clean checkout of commit `bacb4e8`, and equals
+run rel-b's: sign-off figures from its `signoff run -j 8 --record` (recorded in `runs/signoff.csv`, worst paths in
+`runs/worst_paths.txt` and `runs/path_groups.txt`), own figures from the checks that `make signoff` ran after it,
+and bench figures from the sign-off's bench runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -52,7 +52,7 @@ the sign-off's bench runs.
 | DRC, LVS | no class beyond a stock block's; clean | pass; no short and no open | sign-off |
 | `rtl` equivalence of the final netlist | pass | pass (7 of 7 items) | sign-off |
 | scan | 16 balanced chains, one domain each | 16 chains of 261 to 1,164, reordered after the tree; the shift simulation passes through every chain | `flow/scan_reorder.tcl`, `tests/scan/shift.py` |
-| clock controllers | two pulses per capture, no runt | 2,000 captures a seed at SS and FF on the final netlist, narrowest phase 471.6 ps against 75 ps (passed when repeated with two missing cell models added) | `make occ` |
+| clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, narrowest phase 471.6 ps against 75 ps | `make occ` |
 | coverage | 90% lines and branches | 99.7%, 97.8% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off |
@@ -70,7 +70,7 @@ Closed:
   (`flow/pin_order/`), which the hand-off goes with. The column between history SRAM B and the register files is
   16 µm, and the router leaves no marker there or anywhere.
 - Routing, DRC and LVS, IR drop, setup in every mode, hold in func and capture, and at-speed capture at 1.0 GHz and
-  800 MHz, in run rel-b.
+  800 MHz, in runs rel-b and rel-c.
 - The back-end flow runs through every stage in `make`, with the scan chains reordered after the tree, a
   threshold-voltage ECO on the routed database in a functional and a shift pass (`flow/eco.tcl`), the hand-off views
   (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the clock
@@ -88,8 +88,6 @@ Open (each with its figure in `signoff/pending`):
 - The mutants of the current RTL: 25 of 30 against 26, since the lag select copies moved the draw onto an unused lag
   entry that no input reaches.
 - SRAM timing rests on typical-only Liberty views with a 10% derate, so figures through the macros are estimates.
-- The release figures come from a checkout built in steps (see `runs/release.rst`); one uninterrupted
-  `make signoff` from a clean checkout of `6fcb6e0` was not run.
 
 ## Using the repository
 
