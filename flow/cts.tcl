@@ -245,33 +245,67 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 restrict_cells
 
-# Put each clock gate in place of a leaf buffer
-# The gate takes the input of the leaf buffer that drove most of its
-# registers, and leaf buffers left without loads are removed.
+# Put a copy of each clock gate in place of each leaf buffer
+# A gate's registers fall into several leaf clusters of the tree. One gate
+# driving them all from the cluster with most of them ran up to 117 ps at SS
+# from its feed to its registers, where a leaf buffer took about 30 ps, and
+# set the skew and the latest insertion. Each cluster now gets a copy of the
+# gate in its leaf buffer's place, fed from that buffer's input, so that a
+# gated branch has a leaf buffer's wire and load. The copies share the
+# gate's enable and test enable, and are sized for their loads.
 set leaf_buffers [dict create]
+set copies 0
 foreach entry $flat_gates {
   lassign $entry gate gated_net registers
-  set votes [dict create]
+  set clusters [dict create]
   foreach iterm $registers {
-    dict incr votes [[$iterm getNet] getName]
+    dict lappend clusters [[$iterm getNet] getName] $iterm
   }
-  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set driver [driver_of [$block findNet $leaf_net]]
-  if {[is_buffer [$driver getInst]]} {
-    set feed [[[$driver getInst] findITerm A] getNet]
-  } else {
-    set feed [$block findNet $leaf_net]
-  }
-  foreach iterm $registers {
-    set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $gated_net
-    set driver [driver_of $net]
+  set order [lsort -command {apply {{a b} {
+    expr {[llength [lindex $b 1]] - [llength [lindex $a 1]]}
+  }}} [lmap {name members} $clusters {list $name $members}]]
+  set index 0
+  foreach cluster $order {
+    lassign $cluster leaf_net members
+    set driver [driver_of [$block findNet $leaf_net]]
     if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
       dict set leaf_buffers [[$driver getInst] getName] 1
+      lassign [center [$driver getInst]] x y
+    } else {
+      set feed [$block findNet $leaf_net]
+      lassign [center [[lindex $members 0] getInst]] x y
     }
+    if {$index == 0} {
+      set copy $gate
+      set copy_net $gated_net
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+      $copy_net setSigType CLOCK
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      incr copies
+    }
+    set count [llength $members]
+    if {$count <= 4} {
+      $copy swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    } elseif {$count <= 10} {
+      $copy swapMaster [$db findMaster ICGx4DC_ASAP7_75t_SL]
+    } else {
+      $copy swapMaster [$db findMaster ICGx8DC_ASAP7_75t_SL]
+    }
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    [$copy findITerm CLK] connect $feed
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
   }
-  [$gate findITerm CLK] connect $feed
 }
 set removed 0
 set pending [dict keys $leaf_buffers]
@@ -296,7 +330,7 @@ while {[llength $pending]} {
     lappend pending [[$driver getInst] getName]
   }
 }
-puts "cts: [llength $flat_gates] clock gates in place of leaf buffers, $removed buffers removed"
+puts "cts: [llength $flat_gates] clock gates and $copies copies in place of leaf buffers, $removed buffers removed"
 
 # Walk a tree from its root
 # Returns each net that buffers alone reach, with its count of sinks
