@@ -99,7 +99,7 @@ run of full-4 and in the release run on run rel-b.
      - Controller 55 ps, tree 260 to 300 ps and leaf gate 55 ps give about 370 ps in LVT.
      - serious
      - SLVT on controllers, tree buffers and leaf gates only, with a budget of 55 + 230 + 55 ps and a flow target of 330 ps.
-     - ``scripts/clock_report.tcl`` on the trees of runs tree-1 to tree-15 and on the routed layouts of runs full-1, full-2 and full-4, for each domain from port to sink at SS and FF. Still open: full-4 measured 432.9 ps (``clk_smp``) and 492.7 ps (``clk_mac``) at SS against the 350 ps that the fix promised, and the redesigned tree gave 420.8 and 348.5 ps in run full-5 and 410.7 and 376.1 ps in run rel-b, the release layout
+     - ``scripts/clock_report.tcl`` on the trees of runs tree-1 to tree-15 and on the routed layouts of runs full-1, full-2 and full-4, for each domain from port to sink at SS and FF. Still open: full-4 measured 432.9 ps (``clk_smp``) and 492.7 ps (``clk_mac``) at SS against the 350 ps that the fix promised, and the redesigned tree gave 420.8 and 348.5 ps in run full-5 and 410.7 and 376.1 ps in runs rel-b and rel-c, the release layout. Gate copies balanced as sinks (run rel-e, not in the flow) met the skew and raised the insertion to 475.4 and 425.4 ps
    * - R14
      - The cell area estimate was too low for the registers listed
      - 10,947 flip-flops alone take 4,000 µm² of the 8,000 assumed.

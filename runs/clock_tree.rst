@@ -353,3 +353,89 @@ gate delay against one leaf buffer, about 70 ps apart at SS, and the tree
 builder does not see the difference. The next step is to give the builder the
 gates as sinks with their own delay, or to split each gate's registers among
 two gates, so that a gate drives half the load; neither was tried.
+
+Gate copies for compact register groups
+---------------------------------------
+
+Five more trials ran on the stitched database of run rel-c (the rebuild of
+commit ``bacb4e8`` from a clean checkout), with the tree stage of
+``flow/cts.tcl`` changed and measured on its placement estimate with
+``scripts/clock_report.tcl``. tree-14 on the same database is the reference.
+
+.. list-table:: Insertion and skew at SS (FF in brackets)
+   :header-rows: 1
+
+   * - run
+     - change
+     - ``clk_smp`` insertion
+     - ``clk_smp`` skew
+     - ``clk_mac`` insertion
+     - ``clk_mac`` skew
+   * - tree-14, rel-c
+     - the flow's tree
+     - 423.8 ps (302.6)
+     - 109.1 ps (91.1)
+     - 400.9 ps (307.2)
+     - 110.3 ps (117.2)
+   * - tree-18
+     - a copy of the gate in place of each leaf buffer that fed some of its registers, 2,721 copies
+     - 521.0 ps (408.3)
+     - 215.2 ps (202.8)
+     - 796.7 ps (707.3)
+     - 505.8 ps (517.1)
+   * - tree-19
+     - each gate split before the build into copies for groups of at most 12 registers within 20 µm, copies as sinks, 1,209 gates
+     - 472.9 ps (317.0)
+     - 56.2 ps (45.1)
+     - 432.5 ps (284.0)
+     - 48.4 ps (33.6)
+   * - tree-20
+     - as tree-19, at most 8 registers within 15 µm, 2,006 gates
+     - 518.7 ps (347.6)
+     - 52.3 ps (42.6)
+     - 446.7 ps (293.8)
+     - 55.5 ps (38.9)
+   * - tree-21
+     - as tree-19, at most 16 registers within 25 µm, 1,042 gates
+     - 473.4 ps (317.2)
+     - 56.1 ps (45.6)
+     - 433.3 ps (285.7)
+     - 58.3 ps (41.2)
+   * - tree-22
+     - as tree-19, with ``-clk_nets`` ending at the gates, so that no copy gets a tree of its own
+     - 433.1 ps (299.5)
+     - 105.5 ps (83.0)
+     - 401.6 ps (272.0)
+     - 96.6 ps (71.4)
+
+tree-18 hung the copies on the nets that fed the leaf buffers, as tree-6 did
+with whole gates. A register cluster holds the registers of several gates,
+so these nets took up to 105 loads and 254 fF, and a leaf buffer behind one of
+them took 529 ps.
+
+tree-19 gives every copy a compact group, so that a gate drives at most
+12 registers close to it, and leaves the copies to the tree builder as sinks.
+The builder puts the copies on a tree of their own and balances the
+registers' tree against it with 271 delay buffers, six of them (87 ps at SS)
+behind each fast domain's mux. The skew halves at both corners. The insertion
+at SS rises
+by 32 to 49 ps, since both trees now end as late as the gated branch, which
+passes five tree levels, a repair buffer, a leaf buffer, the gate and a small
+tree that the builder gives each copy (two buffers for four registers):
+
+.. code-block:: text
+
+   1   9.9  14.7  16.2 1233.2 ^ clkbuf_4_7__f_grant_fifo.output_gate.clock/Y (BUFx12f_ASAP7_75t_SL)
+   7  32.8  19.2  32.5 1265.7 ^ wire21626/Y (BUFx24_ASAP7_75t_L)
+   4  15.6  34.3  76.4 1342.1 ^ clkbuf_leaf_72_grant_fifo.output_gate.clock/Y (BUFx8_ASAP7_75t_SL)
+   1   2.3  11.4  18.3 1360.4 ^ u_tap_output.data_bank[3].bank_gate.gate_cell_copy_6/GCLK (ICGx4DC_ASAP7_75t_SL)
+   2   4.3   9.5  14.5 1374.9 ^ clkbuf_0_u_tap_output.data_bank[3].bank_clock_copy_6/Y (BUFx12f_ASAP7_75t_SL)
+   4   1.9   7.4  13.3 1388.1 ^ clkbuf_1_1__f_u_tap_output.data_bank[3].bank_clock_copy_6/Y (BUFx12f_ASAP7_75t_SL)
+
+Smaller groups (tree-20) add gates and delay buffers for no gain in skew, and
+larger ones (tree-21) change nothing. Without the copies' own trees
+(tree-22) the builder no longer balances the gated branches, and the skew
+returns to that of tree-14. Run rel-e built tree-19 through routing and a
+partial sign-off (``runs/gate_copies.rst``). Its skew met the limit, but the
+controllers' timed run failed on that layout, so the flow keeps tree-14, and
+tree-19 stays in commit ``c1b1e3c``.

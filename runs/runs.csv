@@ -60,7 +60,12 @@ rel-c,detailed route,10,,-43.6,-1820.7,-7.9,,0,,as rel-b; no marker
 rel-c,eco,10,148371,7.3,0.0,0.1,,0,27745,as rel-b
 rel-c,sign-off,10,148371,7.3,0.0,-4.0,,0,27745,SIGNOFF OPEN: 25 passed; mutants slack clocks electrical open as in rel-b; every figure equals rel-b's
 tree-18,clock tree,10,,,,,,,,clk_mac 796.7 ps insertion and 505.8 ps skew at SS: gate copies at every leaf overloaded the nets above; not kept
-tree-19,clock tree,10,,,,,,,,clk_smp 472.9 ps and 56.2 ps at SS (clk_mac 432.5 and 48.4): gates split into groups of 12 within 20 um and balanced as sinks; kept
+tree-19,clock tree,10,,,,,,,,clk_smp 472.9 ps and 56.2 ps at SS (clk_mac 432.5 and 48.4): gates split into groups of 12 within 20 um and balanced as sinks; built as run rel-e, not in the flow
 tree-20,clock tree,10,,,,,,,,clk_smp 518.7 ps and 52.3 ps at SS: groups of 8 within 15 um; not kept
 tree-21,clock tree,10,,,,,,,,clk_smp 473.4 ps and 56.1 ps at SS: groups of 16 within 25 um; not kept
 tree-22,clock tree,10,,,,,,,,clk_smp 433.1 ps and 105.5 ps at SS: groups of 12 with -clk_nets ending at the gates; not kept
+rel-e,clock tree repair,10,,0.0,0.0,8.0,,,,clean checkout of c1b1e3c (gate copies tree-19 and early shift inputs); 5194 hold buffers
+rel-e,global route,10,153193,6.4,0.0,1.9,0,,,repaired from -214.2 ps; 239 hold buffers; 3192 shift hold buffers before
+rel-e,detailed route,10,,-47.7,-1457.6,6.3,,0,,no marker
+rel-e,eco,10,153193,5.2,0.0,0.0,,0,29214,33 swaps in func and 5 in shift (shift hold -13.6 to 0.0 ps)
+rel-e,partial sign-off,10,153193,-9.4,-10.1,,,0,29214,slack: output setup on mac_report_data[52]; no hold miss; skew met by own check; occ timed run fails; not in the flow

@@ -80,14 +80,28 @@ Open (each with its figure in `signoff/pending`):
 - The block is not signed off.
 - Clock insertion and skew in both fast domains, port skew on `clk_smp` and clock slew at TT. The leaf clock gates
   (`ICGx8DC`) drive up to 32 registers each and take 90 to 117 ps at SS where the leaf buffers that they replaced
-  take about 30 ps; two tree trials at that cause did not help (`runs/clock_tree.rst`). Gates that drive fewer
-  registers, or gates that the tree builder balances as sinks, are the next steps.
+  take about 30 ps. Three attempts at that cause are recorded: split crowded gate nets (tree-16, no change), gates
+  fed one level higher (tree-17, worse), and gate copies balanced as sinks (tree-19, built as run rel-e), which met
+  the skew but raised insertion and failed the controllers' timed run (`runs/clock_tree.rst`,
+  `runs/gate_copies.rst`).
 - One slew pin, 1.6 ps over at FF, at a clock gate on a tree net that runs about 110 µm to the MAC corner.
 - Shift hold at FF on `ring_update` by 4.0 ps: the ECO's shift pass takes its input reference with both corners
-  loaded and saw this path 4 ps better than sign-off.
+  loaded and saw this path 4 ps better than sign-off. Taking every input early in the shift hold repair mended it in
+  run rel-e, which is not the release layout.
 - The mutants of the current RTL: 25 of 30 against 26, since the lag select copies moved the draw onto an unused lag
   entry that no input reaches.
 - SRAM timing rests on typical-only Liberty views with a 10% derate, so figures through the macros are estimates.
+
+## After release 1.0
+
+Run rel-e built a change of the clock tree and of the shift hold repair from a clean checkout of commit `c1b1e3c`
+(`runs/gate_copies.rst`). Each fast-domain clock gate is split into copies for groups of at most 12 registers within
+20 µm, which the tree builder balances as sinks, and every data input is taken 30 ps early in the shift hold repair.
+On that layout the skew met the limit (`clk_smp` 68.1 ps and `clk_mac` 54.2 ps at SS), no hold path missed in any
+mode, and routing, LVS and equivalence passed, but SS insertion rose to 475.4 and 425.4 ps, one output missed setup
+by 9.4 ps, two data pins exceeded the slew limit by 0.5 ps at SS, and the controllers' timed run failed its switch
+check. The release flow therefore keeps its tree, and the change stays in the history for the next attempt. Its
+full sign-off was not run.
 
 ## Using the repository
 
@@ -109,7 +123,8 @@ sign-off command `signoff`, which is the project's sign-off: only its `SIGNOFF P
 | `tests/unit/frontend/run_frontend_tests.py`, `tests/unit/solver/run_solver_tests.py`, `tests/unit/control/run_control_tests.sh`, `tests/unit/model/run` | the unit benches of the front end, solver, control logic and model |
 
 `build/` is a scratch folder and may be a link to a cache. From synthesis to GDS, run rel-b took about 1 h 40 min
-with 7 threads, 41 minutes of it in detailed routing, and the release sign-off run 54 minutes with 8 jobs.
+with 7 threads, 41 minutes of it in detailed routing, and its sign-off run 54 minutes with 8 jobs. Run rel-c, the
+same build with a second run beside it, took 4 h 28 min for the whole of `make signoff`.
 
 ## Layout of the repository
 
