@@ -67,7 +67,7 @@ Results
      - FF clean; 320.5 ps at SS on two data pins (``_232795_/A``, ``_171163_/B``)
    * - clocks (port skew, clock slew)
      - port skew 69.4 ps at SS, clock slew 113.7 ps at TT
-     - CLOCKS_RESULT
+     - pass in every mode and corner (27 of 28 items; the 28th only reports that the release's pending row has nothing to cover)
    * - equiv, lvs, structure, crossings, placement, rebuilt, goals, lock
      - pass
      - pass
@@ -91,9 +91,14 @@ move while one clock input was high:
    FAIL smp mux: select moved at 6096.502 ns with the clocks at 0 and 1
    FAIL smp mux: select moved at 77830.426 ns with the clocks at 0 and 1
 
-The extracted controller netlist differs from the release's by 30 more tree
-buffers (87 ``BUFx12f`` against 57 and one ``BUFx24``). The cause was not
-found in this session.
+The clock input that was high is ``A1``, which ``scan_clk`` drives. The
+select path (``scan_en``, its input buffer and an ``AND2x2`` with
+``test_mode``) has the same cells as in the release, and the extracted
+netlists differ by 30 more tree buffers behind the mux (87 ``BUFx12f``
+against 57 and one ``BUFx24``). The difference therefore lies in the wire and
+cell delays of the ``scan_clk`` and ``scan_en`` nets to the mux on the new
+placement, against the tester's spacing of those two inputs. It was not
+analysed further in this session.
 
 Diagnosis
 ---------
@@ -113,9 +118,20 @@ A copy that drove its registers without a tree of its own (tree-22) was no
 longer balanced. Letting the builder balance a copy without building below it
 is the next step.
 
+The partial sign-off ended with SIGNOFF FAIL, from the clocks check's
+pending row, which this layout no longer needs, and from goals, whose bench
+figures come from checks that were not run:
+
+.. code-block:: text
+
+   FAIL  clocks       27 of 28 items passed, 2922 s
+           fail pending/*: nothing fails under the pending row mousebird_bce:clocks: remove the row
+   ERROR goals        2 of 6 items passed, 0 s
+           error bench_burst_cycles: this run measured no figure bench_burst_cycles; ...
+
 The output setup miss on ``mac_report_data[52]`` and the two slew pins at SS
 are new in this layout and were not analysed further. The layout closes the
-skew and the shift hold miss of the release, but it fails the controller run,
+skew, the port skew, the clock slew and the shift hold miss of the release, but it fails the controller run,
 adds an output setup miss and raises the insertion, so the release flow keeps
 tree-14. The next attempt starts from ``c1b1e3c``: find why the smp mux's
 select now meets a high clock input, and let the builder balance each copy

@@ -68,4 +68,4 @@ rel-e,clock tree repair,10,,0.0,0.0,8.0,,,,clean checkout of c1b1e3c (gate copie
 rel-e,global route,10,153193,6.4,0.0,1.9,0,,,repaired from -214.2 ps; 239 hold buffers; 3192 shift hold buffers before
 rel-e,detailed route,10,,-47.7,-1457.6,6.3,,0,,no marker
 rel-e,eco,10,153193,5.2,0.0,0.0,,0,29214,33 swaps in func and 5 in shift (shift hold -13.6 to 0.0 ps)
-rel-e,partial sign-off,10,153193,-9.4,-10.1,,,0,29214,slack: output setup on mac_report_data[52]; no hold miss; skew met by own check; occ timed run fails; not in the flow
+rel-e,partial sign-off,10,153193,-9.4,-10.1,,,0,29214,slack: output setup on mac_report_data[52]; no hold miss; port skew and clock slew met; skew met by own check; occ timed run fails; not in the flow

@@ -97,8 +97,8 @@ Open (each with its figure in `signoff/pending`):
 Run rel-e built a change of the clock tree and of the shift hold repair from a clean checkout of commit `c1b1e3c`
 (`runs/gate_copies.rst`). Each fast-domain clock gate is split into copies for groups of at most 12 registers within
 20 µm, which the tree builder balances as sinks, and every data input is taken 30 ps early in the shift hold repair.
-On that layout the skew met the limit (`clk_smp` 68.1 ps and `clk_mac` 54.2 ps at SS), no hold path missed in any
-mode, and routing, LVS and equivalence passed, but SS insertion rose to 475.4 and 425.4 ps, one output missed setup
+On that layout the skew met the limit (`clk_smp` 68.1 ps and `clk_mac` 54.2 ps at SS), sign-off's port skew and
+clock slew items passed in every mode, no hold path missed in any mode, and routing, LVS and equivalence passed, but SS insertion rose to 475.4 and 425.4 ps, one output missed setup
 by 9.4 ps, two data pins exceeded the slew limit by 0.5 ps at SS, and the controllers' timed run failed its switch
 check. The release flow therefore keeps its tree, and the change stays in the history for the next attempt. Its
 full sign-off was not run.
