@@ -444,9 +444,11 @@ Clocking
 
 Each fast clock tree is rooted at its controller's output mux and routed on
 M5 to M7. Its trunk nets, which drive only tree buffers, take a rule of double
-width and spacing. The SRAM clock pins are held back during clock tree
-synthesis and then hung on the nearest register leaf net that no clock gate
-has passed, so that each SRAM sees the insertion of the registers around it.
+spacing at minimum width. The SRAM clock pins are held back during clock tree
+synthesis. Each SRAM then gets a buffer of its own, fed from the nearest tree
+net above the register leaves and ahead of every clock gate, so that it is
+clocked slightly ahead of the registers around it and its inputs gain hold
+time.
 
 Insertion delay from the clock port is at most 350 ps, split as 55 ps in the
 controller, 230 ps in the tree and 55 ps in the leaf clock gate, and the flow
@@ -461,8 +463,15 @@ output registers each get a balanced branch of their tree, because sign-off
 holds every port register's arrival near that mean.
 
 Clock gating is explicit. Every register bank that loads on an enable has its
-own ``clock_gate`` for at most 32 flip-flops, so that the gate sits among its
-registers at a leaf of the tree, with ``scan_en`` on its test enable.
+own ``clock_gate`` for at most 32 flip-flops, with ``scan_en`` on its test
+enable. Placement spreads a bank's flip-flops over several leaf clusters of the
+tree, so before the tree is built the flow copies each gate of ``clk_smp`` and
+``clk_mac`` once for every compact group of its flip-flops (at most 12 within
+20 µm, half perimeter). The copies share the gate's enable and test enable,
+sit at their groups' centres and are sinks of the tree, so that the tree
+builder balances the ungated flip-flops against the gate delay. A gate
+that drove all 32 flip-flops from one leaf took up to 117 ps at SS, against
+about 30 ps for a leaf buffer, and gave 104 ps of skew.
 
 .. _spec-resets:
 

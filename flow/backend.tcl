@@ -62,6 +62,29 @@ proc load_backend {database {tree_built 1}} {
   restrict_cells
 }
 
+# Load a stage in shift mode
+# In shift every domain runs on scan_clk, so paths between domains are
+# single-clock paths whose launch and capture trees differ by up to 190 ps
+# (clk_ring against clk_mac). scan_en is freed here, because a clock gate
+# whose test enable is held high passes no edge in OpenSTA, which would leave
+# the gated registers untimed. The functional clocks then pass the
+# controllers' muxes too, and are cut, since they reach only the
+# controllers in shift.
+proc load_shift_mode {database} {
+  read_db $database
+  if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
+    read_lef $::env(SLVT_LEF)
+  }
+  read_corner_libraries
+  set ::clock_tree_built 1
+  read_constraints $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_clocks {clk_smp clk_mac}]
+  set_false_path -to [get_clocks {clk_smp clk_mac}]
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+}
+
 # Report timing at both corners
 proc report_corners {name} {
   set reports $::env(BUILD)/reports

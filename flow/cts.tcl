@@ -25,9 +25,9 @@ dict for {root domain} $clock_roots {
 }
 
 # Size up the fast domains' clock gates
-# Each gate of clk_smp and clk_mac takes the place of a leaf buffer and
-# drives its registers without a tree of its own, so it takes the strongest
-# gate (ICGx8DC) and moves to the middle of its registers.
+# Each gate of clk_smp and clk_mac starts as the strongest gate (ICGx8DC)
+# at the middle of its registers. Copies for small groups are sized down
+# when the gates are split below.
 set flat_domains {smp mac}
 set swapped 0
 foreach inst [$block getInsts] {
@@ -206,33 +206,88 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] SRAM clock pins held back"
 
-# Hide the fast domains' clock gates
-# The gated registers join the register tree directly while it is built, and
-# their gates take the place of its leaf buffers afterwards. A gate that
-# stays a sink gets a tree of its own, and the tree builder then delays every
-# ungated register to match it, with up to ten buffers.
-set flat_gates {}
+# Split each clock gate among compact groups of its registers
+# A gate drives up to 32 registers, which placement spreads over several
+# leaf clusters. Hidden from the tree builder and put in place of one leaf
+# buffer, such a gate took up to 117 ps at SS from its feed to its
+# registers, against about 30 ps for a leaf buffer, and its registers set
+# the skew (run rel-b). Each group of at most GATE_REGISTERS registers within
+# GATE_SPAN now gets its own copy of the gate, and the copies are sinks of
+# the tree, so that the builder balances the ungated registers against
+# them. The copies share the gate's enable and test enable.
+proc register_groups {registers} {
+  set box_x {}
+  set box_y {}
+  foreach entry $registers {
+    lappend box_x [lindex $entry 1]
+    lappend box_y [lindex $entry 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$box_x] - [tcl::mathfunc::min {*}$box_x]}]
+  set height [expr {[tcl::mathfunc::max {*}$box_y] - [tcl::mathfunc::min {*}$box_y]}]
+  if {[llength $registers] <= $::env(GATE_REGISTERS)
+      && $width + $height <= [ord::microns_to_dbu $::env(GATE_SPAN)]} {
+    return [list $registers]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $registers]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [register_groups [lrange $sorted $half end]]]
+}
+
+set gate_count 0
+set copies 0
 foreach inst [$block getInsts] {
   if {![regexp {^ICG} [master_of $inst]] || $inst in $controller_gates} continue
-  set clock [$inst findITerm CLK]
-  set source [clock_source [$clock getNet]]
+  set source [clock_source [[$inst findITerm CLK] getNet]]
   if {[lindex $source 0] ne "root" || [dict get $clock_roots [lindex $source 1]] ni $flat_domains} continue
-  set root_net [$clock getNet]
   set gated_net [[$inst findITerm GCLK] getNet]
   set registers {}
   foreach iterm [$gated_net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
-      lappend registers $iterm
+      lassign [center [$iterm getInst]] x y
+      lappend registers [list $iterm $x $y]
     }
   }
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $root_net
+  if {![llength $registers]} continue
+  set index 0
+  foreach group [register_groups $registers] {
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+      $copy_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm GCLK] connect $copy_net
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+    set count [llength $group]
+    if {$count <= 4} {
+      $copy swapMaster [$db findMaster ICGx2_ASAP7_75t_SL]
+    } elseif {$count <= 8} {
+      $copy swapMaster [$db findMaster ICGx4DC_ASAP7_75t_SL]
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    incr index
   }
-  $clock disconnect
-  lappend flat_gates [list $inst $gated_net $registers]
+  incr gate_count
 }
-puts "cts: [llength $flat_gates] clock gates hidden from the tree builder"
+puts "cts: $gate_count clock gates split into [expr {$gate_count + $copies}] gates"
 
 # Build the trees
 # Each domain's tree starts at its controller's mux. Tree buffers are SLVT,
@@ -244,59 +299,6 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) {*}$::env(CTS_OPTIONS) \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 restrict_cells
-
-# Put each clock gate in place of a leaf buffer
-# The gate takes the input of the leaf buffer that drove most of its
-# registers, and leaf buffers left without loads are removed.
-set leaf_buffers [dict create]
-foreach entry $flat_gates {
-  lassign $entry gate gated_net registers
-  set votes [dict create]
-  foreach iterm $registers {
-    dict incr votes [[$iterm getNet] getName]
-  }
-  set leaf_net [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  set driver [driver_of [$block findNet $leaf_net]]
-  if {[is_buffer [$driver getInst]]} {
-    set feed [[[$driver getInst] findITerm A] getNet]
-  } else {
-    set feed [$block findNet $leaf_net]
-  }
-  foreach iterm $registers {
-    set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $gated_net
-    set driver [driver_of $net]
-    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-      dict set leaf_buffers [[$driver getInst] getName] 1
-    }
-  }
-  [$gate findITerm CLK] connect $feed
-}
-set removed 0
-set pending [dict keys $leaf_buffers]
-while {[llength $pending]} {
-  set pending [lassign $pending name]
-  set buffer [$block findInst $name]
-  if {$buffer eq "NULL"} continue
-  set net [output_net $buffer]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      incr loads
-    }
-  }
-  if {$loads} continue
-  set input [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  incr removed
-  set driver [driver_of $input]
-  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
-    lappend pending [[$driver getInst] getName]
-  }
-}
-puts "cts: [llength $flat_gates] clock gates in place of leaf buffers, $removed buffers removed"
 
 # Walk a tree from its root
 # Returns each net that buffers alone reach, with its count of sinks

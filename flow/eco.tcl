@@ -17,18 +17,7 @@ if {$mode eq "func"} {
   set records $build/reports/eco_changes.txt
 } elseif {$mode eq "shift"} {
   set source_db $build/5_4_eco.odb
-  read_db $source_db
-  if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
-    read_lef $::env(SLVT_LEF)
-  }
-  read_corner_libraries
-  set ::clock_tree_built 1
-  read_constraints $::env(SHIFT_SDC)
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_clocks {clk_smp clk_mac}]
-  set_false_path -to [get_clocks {clk_smp clk_mac}]
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  load_shift_mode $source_db
   set records $build/reports/eco_shift_changes.txt
 } else {
   error "eco: unknown mode $mode"

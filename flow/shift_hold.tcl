@@ -1,27 +1,7 @@
 # Shift-mode hold repair
 
 source flow/backend.tcl
-read_db $build/5_2_cts.odb
-if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
-  read_lef $::env(SLVT_LEF)
-}
-read_corner_libraries
-set ::clock_tree_built 1
-
-# Read the shift constraints
-# In shift every domain runs on scan_clk, so paths between domains are
-# single-clock paths whose launch and capture trees differ by up to 190 ps
-# (clk_ring against clk_mac). scan_en is freed here, because a clock gate
-# whose test enable is held high passes no edge in OpenSTA, which would leave
-# the gated registers untimed. The functional clocks then pass the
-# controllers' muxes too, and are cut, since they reach only the
-# controllers in shift.
-read_constraints $::env(SHIFT_SDC)
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_clocks {clk_smp clk_mac}]
-set_false_path -to [get_clocks {clk_smp clk_mac}]
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+load_shift_mode $build/5_2_cts.odb
 restrict_cells
 estimate_parasitics -placement
 
@@ -29,9 +9,11 @@ estimate_parasitics -placement
 # An input reaches its first register with almost no delay, so its hold
 # slack is that register's clock arrival against the mean one, which moved
 # by up to 35 ps from this estimate to the routed layout (scan_in[14] at
-# -24.7 ps in run full-2). The repair here sees these inputs
-# SHIFT_PORT_MARGIN earlier than the constraints give them.
-set early_ports [get_ports {scan_in[*] rst_smp_n rst_mac_n rst_ring_n}]
+# -24.7 ps in run full-2, ring_update at -4.0 ps in run rel-b, whose
+# repair left it out). The repair here sees every data and reset input
+# SHIFT_PORT_MARGIN earlier than the constraints give it.
+set early_ports [get_ports {smp_valid smp_data[*] mac_grant_valid mac_grant_onu[*] mac_grant_start[*]
+  mac_report_ready ring_in ring_shift ring_update scan_in[*] rst_smp_n rst_mac_n rst_ring_n}]
 set_input_delay {*}[at_mean_arrival scan_clk] -min -$::env(SHIFT_PORT_MARGIN) $early_ports
 report_corners 5_2_shift_before
 

@@ -1,6 +1,8 @@
 // On-chip clock controller
 
-module occ (
+module occ #(
+  parameter int SELECT_DELAY = 6
+) (
   input  logic clock,
   input  logic scan_clk,
   input  logic scan_en,
@@ -50,11 +52,27 @@ module occ (
     .gated_clock (gated_clock)
   );
 
+  // Delay the mux select
+  // The tester may drop scan_en as soon as scan_clk has fallen, and the two
+  // pins reach the mux through paths of nearly equal delay (the select came
+  // 3.7 ps ahead of the clock's fall at SS in run rel-e). The chain makes the
+  // select change well after scan_clk has fallen at the mux.
+  logic [SELECT_DELAY:0] select_stage;
+
+  assign select_stage[0] = test_mode && scan_en;
+
+  for (genvar stage = 0; stage < SELECT_DELAY; stage++) begin : select_delay
+    BUFx2_ASAP7_75t_R buffer_cell (
+      .A (select_stage[stage]),
+      .Y (select_stage[stage + 1])
+    );
+  end
+
   // Switch to scan_clk for shift
   clock_mux shift_mux (
     .clock_0   (gated_clock),
     .clock_1   (scan_clk),
-    .select    (test_mode && scan_en),
+    .select    (select_stage[SELECT_DELAY]),
     .clock_out (clock_out)
   );
 

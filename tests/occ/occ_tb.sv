@@ -11,6 +11,7 @@ module occ_tb;
   real scan_en_low_ns;
   real min_phase_ns;
   int  captures;
+  int  captures_done;
   int  seed;
 
   logic clk_smp;
@@ -179,6 +180,13 @@ module occ_tb;
     extra_low   = random_ns(4.0 * mac_period);
     wait_after  = random_ns(scan_period / 2.0) + 0.001;
 
+    // Every fourth capture drops scan_en 1 ps after the last shift edge, the
+    // closest that the tester rules allow
+    if (captures_done % 4 == 0) begin
+      wait_before = 0.001;
+    end
+    captures_done++;
+
     // Shift, with the domain chosen on the way
     clear_all();
     fork
@@ -232,6 +240,7 @@ module occ_tb;
     $sdf_annotate(sdf, chip);
 `endif
     func_errors     = 0;
+    captures_done   = 0;
     scan_clk        = 1'b0;
     scan_en         = 1'b0;
     test_mode       = 1'b0;

@@ -33,7 +33,7 @@ judge() {
 # RTL with the kit cell models
 echo "occ: building the RTL run into $out"
 iverilog -g2012 -s occ_tb -o "$out/occ_tb.vvp" \
-  tests/cells/ICGx1_ASAP7_75t_R.sv tests/cells/AO22x1_ASAP7_75t_R.sv tests/cells/INVx1_ASAP7_75t_R.sv \
+  tests/cells/ICGx1_ASAP7_75t_R.sv tests/cells/AO22x1_ASAP7_75t_R.sv tests/cells/INVx1_ASAP7_75t_R.sv tests/cells/BUFx2_ASAP7_75t_R.sv \
   rtl/synchronizer.sv rtl/clock_gate.sv rtl/clock_mux.sv rtl/occ.sv tests/occ/occ_switch_check.sv \
   tests/occ/occ_monitor.sv tests/occ/occ_tb.sv
 for seed in 1 2 3 4; do

@@ -10,7 +10,7 @@ mkdir -p "$out"
 # from their own models below.
 echo "xprop: elaborating the RTL into $out"
 cat > "$out/elaborate.ys" <<SCRIPT
-read_verilog -sv -lib tests/cells/ICGx1_ASAP7_75t_R.sv tests/cells/AO22x1_ASAP7_75t_R.sv tests/cells/INVx1_ASAP7_75t_R.sv tests/cells/DFFASRHQNx1_ASAP7_75t_R.sv rtl/models/fakeram7_256x256.v rtl/models/fakeregfile_128x64.v
+read_verilog -sv -lib tests/cells/ICGx1_ASAP7_75t_R.sv tests/cells/AO22x1_ASAP7_75t_R.sv tests/cells/INVx1_ASAP7_75t_R.sv tests/cells/BUFx2_ASAP7_75t_R.sv tests/cells/DFFASRHQNx1_ASAP7_75t_R.sv rtl/models/fakeram7_256x256.v rtl/models/fakeregfile_128x64.v
 read_slang --top mousebird_bce $(ls rtl/*.sv | tr '\n' ' ')
 hierarchy -top mousebird_bce
 proc
