@@ -74,6 +74,12 @@ gate enable is held high. In test mode it is high only while the counter runs
 and the controller is selected (``occ_smp`` when ``test_occ_select`` is 0,
 ``occ_mac`` when it is 1).
 
+The mux select passes a chain of six ``BUFx2_ASAP7_75t_R`` cells. The tester
+may drop ``scan_en`` as soon as ``scan_clk`` has fallen at the pins, and the
+two pins reach the mux through paths of nearly equal delay, so without the
+chain the select could fall while ``scan_clk`` is still high at the mux. In
+run rel-e it fell 3.7 ps ahead of the clock at SS.
+
 The counter arms while the synchronized ``scan_en`` is high and fires once on
 the first edge at which it is low. The mux switches back to the functional
 path as soon as ``scan_en`` falls, while the gate is still closed and
@@ -243,7 +249,8 @@ Icarus cannot read SDF conditions.
 Each run makes 2,000 captures for each of four seeds by the tester rules. A
 shift of two to five ``scan_clk`` pulses comes before each capture, and
 ``test_occ_select`` takes a random value at a random time during it.
-``scan_en`` then falls 0 to 5 ns after the last shift edge, stays low for 10 ns
+``scan_en`` then falls 0 to 5 ns after the last shift edge (exactly 1 ps
+after it in every fourth capture), stays low for 10 ns
 plus 0 to 5 ns, and the next shift edge comes 5 to 10 ns after it rises. The
 functional clocks start at random phases. The testbench watches both
 controller outputs and both leaf clock pins, and it requires the following:

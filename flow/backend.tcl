@@ -5,16 +5,20 @@ source flow/common.tcl
 # Read both corners
 # The SRAMs have a typical view only, which serves both corners with the
 # derate that the SDC gives them.
-proc read_corner_libraries {} {
+proc read_corner_libraries {{corners {slow fast}}} {
   suppress_message STA 1212
   suppress_message STA 1111
   suppress_message STA 1140
-  define_corners slow fast
-  foreach lib [concat $::env(SLOW_LIBS) $::env(SLVT_SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner slow $lib
+  define_corners {*}$corners
+  if {"slow" in $corners} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(SLVT_SLOW_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner slow $lib
+    }
   }
-  foreach lib [concat $::env(FAST_LIBS) $::env(SLVT_FAST_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty -corner fast $lib
+  if {"fast" in $corners} {
+    foreach lib [concat $::env(FAST_LIBS) $::env(SLVT_FAST_LIBS) $::env(MACRO_LIBS)] {
+      read_liberty -corner fast $lib
+    }
   }
 }
 
@@ -40,15 +44,29 @@ proc read_backend_constraints {} {
   read_constraints $::env(FLOW_SCAN_SDC)
 }
 
+# Read routed parasitics
+# They are read ahead of the constraints, so that the port budgets take their
+# reference register from the routed clock arrivals.
+proc read_routed_parasitics {spef {corners {slow fast}}} {
+  if {$spef eq ""} {
+    return
+  }
+  puts "parasitics from $spef"
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Load a back-end stage
 # ASAP7 has one RC set, so both corners take the platform's layer values.
 # Clock wires are estimated on M5, where the tree is routed.
-proc load_backend {database {tree_built 1}} {
+proc load_backend {database {tree_built 1} {spef ""} {corners {slow fast}}} {
   read_db $database
   if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
     read_lef $::env(SLVT_LEF)
   }
-  read_corner_libraries
+  read_corner_libraries $corners
+  read_routed_parasitics $spef $corners
   set ::clock_tree_built $tree_built
   read_backend_constraints
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -70,15 +88,15 @@ proc load_backend {database {tree_built 1}} {
 # the gated registers untimed. The functional clocks then pass the
 # controllers' muxes too, and are cut, since they reach only the
 # controllers in shift.
-proc load_shift_mode {database} {
+proc load_shift_mode {database {spef ""}} {
   read_db $database
   if {[[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] eq "NULL"} {
     read_lef $::env(SLVT_LEF)
   }
   read_corner_libraries
+  read_routed_parasitics $spef
   set ::clock_tree_built 1
-  read_constraints $::env(SHIFT_SDC)
-  unset_case_analysis [get_ports scan_en]
+  read_constraints $::env(SHIFT_SDC) scan_en
   set_false_path -from [get_clocks {clk_smp clk_mac}]
   set_false_path -to [get_clocks {clk_smp clk_mac}]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -86,9 +104,9 @@ proc load_shift_mode {database} {
 }
 
 # Report timing at both corners
-proc report_corners {name} {
+proc report_corners {name {corners {slow fast}}} {
   set reports $::env(BUILD)/reports
-  foreach corner {slow fast} {
+  foreach corner $corners {
     report_checks -corner $corner -path_delay max -group_path_count 5 \
       -fields {slew capacitance fanout} > $reports/$name.$corner.setup.txt
     report_checks -corner $corner -path_delay min -group_path_count 5 \

@@ -13,7 +13,31 @@ proc read_libraries {} {
 # Read constraints strictly
 # Every object query in the SDC must match something, so the wrappers below
 # turn an empty match into an error while the file is read.
-proc read_constraints {path} {
+#
+# The case values on the ports named in free are left out, and listed in
+# ::freed_cases. OpenSTA passes no rising edge through a clock gate whose
+# enable or test enable is held at 1, and the port budgets take their
+# reference register while the file is read, so with the case values in
+# place they took it among the few registers ahead of the gates. In run rel-e
+# that was occ_mac.scan_en_sync.stage_1_reg, 38.6 ps later at SS than the
+# register near the mean that sign-off takes.
+proc read_constraints {path {free {}}} {
+  set ::free_ports $free
+  set ::freed_cases {}
+  rename ::set_case_analysis ::held_set_case_analysis
+  proc ::set_case_analysis {value objects} {
+    set kept {}
+    foreach object $objects {
+      if {[get_full_name $object] in $::free_ports} {
+        lappend ::freed_cases [list $value [get_full_name $object]]
+      } else {
+        lappend kept $object
+      }
+    }
+    if {[llength $kept]} {
+      ::held_set_case_analysis $value $kept
+    }
+  }
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::loose_$query
@@ -30,6 +54,8 @@ proc read_constraints {path} {
     rename ::$query {}
     rename ::loose_$query ::$query
   }
+  rename ::set_case_analysis {}
+  rename ::held_set_case_analysis ::set_case_analysis
   if {$failed} {
     error "$path: $message"
   }
@@ -38,12 +64,11 @@ proc read_constraints {path} {
 # Read the flow's constraints
 # OpenSTA passes no rising edge through an ICG whose enable is held at 1, so
 # with test_mode held low the controllers' gates would leave both fast
-# domains unclocked. The flow frees test_mode after reading the SDC: the
-# gates then stay timed, and the shift mux still selects the functional
-# clock because scan_en stays low.
+# domains unclocked. The flow leaves test_mode free: the gates then stay
+# timed, and the shift mux still selects the functional clock because
+# scan_en stays low.
 proc read_flow_constraints {} {
-  read_constraints $::env(FLOW_SDC)
-  unset_case_analysis [get_ports test_mode]
+  read_constraints $::env(FLOW_SDC) test_mode
 }
 
 # Print a progress line with the wall time

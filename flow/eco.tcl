@@ -3,21 +3,43 @@
 source flow/backend.tcl
 
 # Load the mode
-# The functional pass works on the routed database. The shift pass follows
-# it on the same database with the shift constraints, because in shift the
-# crossings become scan_clk paths between trees that differ by up to 80 ps,
-# and it mends only hold there. It frees scan_en as the shift repair does.
+# The setup pass loads the slow corner only, as sign-off does when it judges
+# setup at SS. With both corners loaded, a port budget takes the register
+# nearest the mean clock arrival at both corners at once, where sign-off
+# takes the one nearest it at the corner that it judges. The functional pass
+# then works with both corners on hold, and the shift pass mends only hold
+# with the shift constraints, because in shift the crossings become scan_clk
+# paths between trees that differ by up to 80 ps. It frees scan_en as the
+# shift repair does.
 set mode func
 if {[info exists ::env(ECO_MODE)]} {
   set mode $::env(ECO_MODE)
 }
-if {$mode eq "func"} {
+
+# Take the routed parasitics
+# Sign-off's own extraction is taken when it is given, else the routing
+# stage's. Extraction in this session would drop the router's patches.
+set spef $build/5_3_route.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set spef $::env(ECO_SPEF)
+}
+
+set corners {slow fast}
+if {$mode eq "setup"} {
+  set corners {slow}
   set source_db $build/5_3_route.odb
-  load_backend $source_db
+  set target_db $build/5_4_eco_setup.odb
+  load_backend $source_db 1 $spef $corners
+  set records $build/reports/eco_setup_changes.txt
+} elseif {$mode eq "func"} {
+  set source_db $build/5_4_eco_setup.odb
+  set target_db $build/5_4_eco.odb
+  load_backend $source_db 1 $spef
   set records $build/reports/eco_changes.txt
 } elseif {$mode eq "shift"} {
   set source_db $build/5_4_eco.odb
-  load_shift_mode $source_db
+  set target_db $build/5_4_eco.odb
+  load_shift_mode $source_db $spef
   set records $build/reports/eco_shift_changes.txt
 } else {
   error "eco: unknown mode $mode"
@@ -25,19 +47,31 @@ if {$mode eq "func"} {
 puts "eco: $mode pass on $source_db"
 
 set block [ord::get_db_block]
+report_corners 5_4_eco_${mode}_before $corners
 
-# Read the routed parasitics
-# Sign-off's own extraction is taken when it is given, else the routing
-# stage's. Extraction in this session would drop the router's patches.
-set spef $build/5_3_route.spef
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  set spef $::env(ECO_SPEF)
+# List the pins whose slew comes within a margin of its limit
+# The design limit is lowered for the report and then set back to the kit's
+# 320 ps. It also gives the SRAM pins a limit, which their views lack and
+# sign-off does not judge, so they are left out.
+proc slew_pins {limit margin} {
+  set report $::env(BUILD)/reports/5_4_eco_slew.txt
+  set_max_transition [expr {$limit - $margin}] [current_design]
+  report_check_types -max_slew -violators -corner slow > $report
+  set_max_transition $limit [current_design]
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend pins $name
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
 }
-puts "eco: parasitics from $spef"
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-report_corners 5_4_eco_${mode}_before
 
 # Keep the database when there is nothing to do
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -45,20 +79,27 @@ if {$mode eq "shift"} {
   set setup 0
 }
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$mode eq "setup"} {
+  set hold 0
+}
+set slew_near 0
+if {$mode eq "setup"} {
+  set slew_near [llength [slew_pins 320 $::env(ECO_SLEW_MARGIN)]]
+}
 set reason ""
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && $slew_near == 0} {
   set reason "no violation on the routed database, nothing to change"
 } elseif {!$::env(ECO)} {
-  set reason [format "skipped with ECO=0, setup %.1f ps and hold %.1f ps stand" $setup $hold]
+  set reason [format "skipped with ECO=0, setup %.1f ps, hold %.1f ps and %d pins near the slew limit stand" $setup $hold $slew_near]
 }
 if {$reason ne ""} {
   puts "eco: $reason"
   set channel [open $records w]
   puts $channel "# Cells changed by flow/eco.tcl: none, $reason"
   close $channel
-  if {$mode eq "func"} {
-    file copy -force $build/5_3_route.odb $build/5_4_eco.odb
-    file mtime $build/5_4_eco.odb [clock seconds]
+  if {$source_db ne $target_db} {
+    file copy -force $source_db $target_db
+    file mtime $target_db [clock seconds]
   }
   exit
 }
@@ -108,15 +149,15 @@ proc footprint {master} {
 
 # Find a master's twin in another flavour
 # The twin must have the same footprint and, unless it is a filler, Liberty
-# views at both corners, or NULL is returned. Every answer is kept, since the
-# same few masters recur.
+# views at every loaded corner, or NULL is returned. Every answer is kept,
+# since the same few masters recur.
 proc twin_of {master flavour} {
   global twins
   set name [regsub {_(R|L|SL)$} [$master getName] _$flavour]
   set key "[$master getName] $name"
   if {![info exists twins($key)]} {
     set twin [[ord::get_db] findMaster $name]
-    set timed [expr {[$master getType] eq "CORE_SPACER" || [llength [get_lib_cells -quiet */$name]] >= 2}]
+    set timed [expr {[$master getType] eq "CORE_SPACER" || [llength [get_lib_cells -quiet */$name]] >= [llength $::corners]}]
     if {$twin ne "NULL" && (!$timed || [footprint $twin] ne [footprint $master])} {
       puts "eco: $name differs from [$master getName] or lacks a corner, never swapped"
       set twin NULL
@@ -236,7 +277,7 @@ proc launch_clock_driver {path_end} {
 # Collect the failing hold endpoints at both corners
 proc hold_failures {{margin 0}} {
   set failures [dict create]
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                         -group_path_count 100000 -endpoint_path_count 1] {
       dict set failures [list $corner [$path_end pin]] [sta::time_sta_ui [$path_end slack]]
@@ -251,7 +292,7 @@ proc hold_failures {{margin 0}} {
 # because a path found here is freed by the next search.
 proc hold_offenders {reference {worse 1}} {
   set offenders {}
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
                         -group_path_count 100000 -endpoint_path_count 1] {
       set key [list $corner [$path_end pin]]
@@ -299,13 +340,21 @@ proc undo_for_hold {applied reference} {
 }
 
 proc hold_tns {} {
-  return [expr {[total_negative_slack -min -corner slow] + [total_negative_slack -min -corner fast]}]
+  set total 0.0
+  foreach corner $::corners {
+    set total [expr {$total + [total_negative_slack -min -corner $corner]}]
+  }
+  return $total
 }
 
 # Summarize timing at both corners
 proc timing_figures {} {
   set figures {}
   foreach {check corner} {max slow max fast min fast min slow} {
+    if {$corner ni $::corners} {
+      lappend figures NaN NaN
+      continue
+    }
     lappend figures [worst_slack -$check -corner $corner] [total_negative_slack -$check -corner $corner]
   }
   return $figures
@@ -340,7 +389,7 @@ puts [format "eco: SLVT share %.2f%% (%d of %d cells), %d failing hold endpoints
 set setup_target [expr {double($::env(ECO_SETUP_MARGIN))}]
 set step_gain 0.2
 set slvt_ceiling 16.0
-for {set round 1} {$mode eq "func" && $round <= 20} {incr round} {
+for {set round 1} {$mode ne "shift" && $round <= 20} {incr round} {
   set path_ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
                    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $path_ends]} break
@@ -395,6 +444,37 @@ for {set round 1} {$mode eq "func" && $round <= 20} {incr round} {
     $round [dict size $applied] [llength $undone] [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
 }
 
+# Speed up the drivers of slow edges
+# Routed slews ended up to 0.5 ps over the 320 ps limit at SS on two data
+# pins in run rel-e. The driver of each pin within ECO_SLEW_MARGIN of the
+# limit moves one flavour faster, which sharpens its edge without moving a
+# wire. Swaps that make hold worse are undone.
+for {set round 1} {$mode eq "setup" && $round <= 3} {incr round} {
+  set applied [dict create]
+  set near [slew_pins 320 $::env(ECO_SLEW_MARGIN)]
+  foreach name $near {
+    set pin [get_pins $name]
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $other direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$other instance]]
+      if {$inst eq "NULL" || [dict exists $applied [$inst getName]] || ![swappable $inst 1]} continue
+      set flavour [next_flavour [flavour_of [$inst getMaster]] 1]
+      if {$flavour eq "" || ($flavour eq "SL" && 100.0 * ($slvt_cells + 1) / $cells > $slvt_ceiling)} continue
+      set previous [$inst getMaster]
+      if {[swap_cell $inst $flavour slew]} {
+        dict set applied [$inst getName] [list $inst $previous]
+      }
+    }
+  }
+  set undone [undo_for_hold $applied $hold_reference]
+  puts [format "eco: slew round %d, %d pins within %s ps of the limit, %d drivers one flavour faster, %d undone for hold" \
+    $round [llength $near] $::env(ECO_SLEW_MARGIN) [expr {[dict size $applied] - [llength $undone]}] [llength $undone]]
+  if {[dict size $applied] == [llength $undone]} break
+}
+if {$mode eq "setup"} {
+  puts "eco: [llength [slew_pins 320 0]] pins over the slew limit at SS"
+}
+
 # Slow down cells on the failing hold paths
 # Each cell on the worst path to a failing endpoint, the capturing register
 # and last the clock cell of the launching register are tried one flavour
@@ -409,7 +489,11 @@ for {set round 1} {$mode eq "func" && $round <= 20} {incr round} {
 # clock pin load moves the clock arrival of its neighbours.
 set hold_target $::env(ECO_HOLD_MARGIN)
 set hold_tried [dict create]
-foreach key [dict keys [hold_failures $hold_target]] {
+set hold_keys {}
+if {$mode ne "setup"} {
+  set hold_keys [dict keys [hold_failures $hold_target]]
+}
+foreach key $hold_keys {
   lassign $key corner endpoint
   while {1} {
     set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to $endpoint \
@@ -540,6 +624,7 @@ puts [format "eco: SLVT share %.2f%% before, %.2f%% after (%d and %d of %d cells
 set names {"setup slow WNS" "setup slow TNS" "setup fast WNS" "setup fast TNS"
   "hold fast WNS" "hold fast TNS" "hold slow WNS" "hold slow TNS"}
 foreach name $names before $figures_before after [timing_figures] {
+  if {$before eq "NaN"} continue
   puts [format "eco: %-15s %9.1f ps before, %9.1f ps after" $name $before $after]
 }
 report_parasitic_annotation
@@ -551,9 +636,9 @@ report_parasitic_annotation
 check_placement
 global_connect
 if {$mode eq "func"} {
-  save_stage $build/5_4_eco.odb
+  save_stage $target_db
 } else {
-  write_db $build/5_4_eco.odb
-  puts "saved $build/5_4_eco.odb"
+  write_db $target_db
+  puts "saved $target_db"
 }
-report_corners 5_4_eco_$mode
+report_corners 5_4_eco_$mode $corners

@@ -94,7 +94,8 @@ foreach path $::env(VIEW_SDC) {
 }
 close $output
 set ::clock_tree_built 1
-read_constraints $model_sdc
+set free_ports [dict get {func test_mode shift scan_en capture {}} $mode]
+read_constraints $model_sdc $free_ports
 set_propagated_clock [all_clocks]
 
 # Write the mode's constraints
@@ -107,23 +108,26 @@ if {$corner eq "ss"} {
   set output [open $sdc a]
   puts $output "\n# Drivers of the inputs, left out of the timing models"
   puts $output [join $drivers \n]
+  puts $output "\n# Test pins, free in the timing models"
+  foreach case $::freed_cases {
+    lassign $case value port
+    puts $output "set_case_analysis $value \[get_ports {$port}\]"
+  }
   close $output
   written $sdc
 }
 
-# Free the test pins as the flow does
+# Cut the paths from the freed test pins
 # OpenSTA passes no edge through a clock gate whose enable is held constant,
-# which would leave the gated registers untimed. The freed pin is still
-# constant in the mode, so paths from it are cut to keep it out of the
-# model's arcs. In shift the functional clocks then pass the controllers'
+# which would leave the gated registers untimed, so the test pin was left
+# free when the constraints were read. It is still constant in the mode, so
+# paths from it are cut to keep it out of the model's arcs. In shift the functional clocks then pass the controllers'
 # muxes too, and are cut, because they reach only the controllers.
 switch $mode {
   func {
-    unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
   }
   shift {
-    unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
     set_false_path -from [get_clocks {clk_smp clk_mac}]
     set_false_path -to [get_clocks {clk_smp clk_mac}]
