@@ -1714,30 +1714,45 @@ module mousebird_bce_tb;
   // Runs
 
   // Mutants that no run catches
-  // Five of the mutants that every run passes change no port value that the
-  // interface defines, for any input that keeps its rules (each reset low for
-  // its minimum length with the clocks running, reset pins high in test
-  // mode). The other two show only on shift edges. The specification's
-  // verification section gives the reasons, and no check here stands for them:
-  // - an unused lag entry of a result_hold field select stuck: the solver's
-  //   select stays below LAGS in every solve
-  // - correlator valid stages without their reset: the stages only enable the
-  //   accumulators, every window clears them in its first cycle before rep 1
-  //   is captured or the result held, and the same link reset ends the window
-  // - ring link reset held low in func mode: it only returns the update
-  //   toggle to zero, which happens while lambda_request masks the clk_mac
-  //   side, and the copy reacts to changes of the toggle alone
-  // - abort end without the waiting term, and the grant queue read pointer
-  //   moving with the queue empty: both need a status with no queued grant,
-  //   and every reset that empties the queue also clears the status FIFO and
-  //   the framer; the second changes mac_report_data only while
-  //   mac_report_valid is low, from report entries written before the first
-  //   reset acts
-  // - blend weight register loading one clk_mac cycle late, and one
-  //   result_hold gate with scan_en cut from its test enable: both need a
-  //   clock edge with scan_en high, which is a shift edge. In the netlist that
-  //   edge loads the chains, and in the RTL it scrambles the unmutated block
-  //   as well, so no value after it is defined.
+  // Seven drawn mutants pass every run. Their port traces match the unmutated
+  // RTL in every cycle of all twelve runs, except the two noted below, which
+  // differ only in port values that the interface leaves undefined. No check
+  // here stands for them, and the specification's verification section lists
+  // them as weaknesses.
+  //
+  // The select of result_hold field 13 stuck at 1 on bit 1 of unused lag 11
+  // is equivalent. Every select copy takes zero during a solver reset, a scan
+  // index below LAGS, the peak (itself a scan index), or the first lag of the
+  // tap window plus at most 4, which is at most LAGS - 1. No input makes a
+  // copy read lag 11.
+  //
+  // The correlator valid stages without their reset are equivalent. The
+  // stages only enable the accumulators, so a stage left high after a link
+  // reset adds into sums that the next window clears in its first cycle,
+  // before rep 1 is captured or the result is held.
+  //
+  // The ring link reset held low in func mode is equivalent while each reset
+  // keeps its minimum length. It only returns the update toggle to zero,
+  // which then happens while lambda_request masks the clk_mac side, and the
+  // copy follows changes of the toggle, which a constant offset leaves as
+  // they are.
+  //
+  // The abort end without its waiting term, and the grant queue read pointer
+  // moving on an empty queue, need a status that arrives with no queued
+  // grant. Every status belongs to a queued grant, because every reset that
+  // empties the queue also clears the status FIFO and the framer, and a
+  // waiting done status keeps its grant at the head. The read pointer mutant
+  // also changes the report entries that the power-up state writes before the
+  // first reset acts, so mac_report_data differs while mac_report_valid is
+  // low, up to the first report after reset.
+  //
+  // The blend weight result loading one clk_mac cycle late (cycle 18 of a
+  // solve, read from cycle LAGS + 13), and the test enable of the result_hold
+  // gate of lag 0 field 0 tied low, differ only after a shift edge. In the
+  // netlist that edge loads the chains, and in the RTL it loads every
+  // register through an open gate, so no port value after it is defined. The
+  // second shows on east_tap_data while east_tap_valid is low, after the
+  // shifts of the capture test.
 
   task automatic run_test();
     reset_length[0] = smp_reset_minimum_ns;
