@@ -569,38 +569,57 @@ the first cycle after each reset, and captures by both clock controllers.
 
 Sign-off repeats the runs on the RTL with one drawn mutant at a time. With the
 default draw, the runs catch 25 of 30 mutants over all modules and 18 of 20 in
-control logic, against bars of 26 and 14. The seven that survive are listed
-below. Five of them change no port value that :doc:`interface` defines, for
-any input that keeps its rules: every reset low for at least its minimum
-length with all clocks running, and the reset pins high in test mode. The
-other two change the block only on a clock edge with ``scan_en`` high, which is
-a shift edge. In the netlist such an edge loads the scan chains, and in the
-RTL, where the chains are not yet inserted, it loads every register through an
-open gate, so that even the unmutated block leaves the specified function
-(one shift edge in a solve changes the ONU of its report). No check of the
-testbench can tell these two apart on the RTL and still pass on the netlist,
-so they stay survivors. The draw over all modules therefore misses its bar by
-one mutant, and the miss stands in the sign-off pending list.
+control logic, against bars of 26 and 14. The draw over all modules therefore
+misses its bar by one mutant, and the miss stands in the sign-off pending list.
+
+The seven survivors are weaknesses of the testbench that no better test can
+remove, because none of them changes a port value that :doc:`interface`
+defines. To confirm this, the port outputs of each mutated RTL were traced in
+every cycle of all twelve runs, from a start of all ones and from a random
+start, and compared with the unmutated RTL. Five give identical traces. The
+other two differ only in values that :doc:`interface` leaves open, which are
+named in the table.
+
+Two survivors are equivalent for every input. Two more are equivalent for every
+input that keeps the rules of :doc:`interface`: every reset low for at least
+its minimum length with all clocks running, and the reset pins high in test
+mode. A fifth shows only in report entries that the power-up state writes
+before the first reset acts. The last two change the block only after a clock
+edge with ``scan_en`` high, which is a shift edge. In the netlist such an edge
+loads the scan chains, and in the RTL, where the chains are not yet inserted,
+it loads every register through an open gate, so that even the unmutated block
+leaves the specified function (one shift edge in a solve changes the ONU of its
+report). No check can tell these two apart on the RTL and still pass on the
+netlist. A clock gate whose test enable is cut would stop its registers from
+shifting, which the scan shift simulation of the netlist finds.
 
 .. list-table:: Mutants that survive
    :header-rows: 1
 
    * - mutant
-     - why no run catches it
-   * - one bit of an unused lag (10 to 15) of a field's lag select in ``result_hold`` is stuck at 1
-     - The solver's select never exceeds ``LAGS - 1``. The scan counts lags up to ``LAGS - 1``, the peak is a scan index loaded in every solve before it is used, and the tap window lies inside the lags, so the unused entries are never read. No input tells it apart.
-   * - the valid stages of ``correlator_bank`` lose their reset
-     - The stages only enable the accumulators. Every window clears them in its first cycle, before rep 1 is captured or the result is held, and the link reset that would clear the stages also ends the window in the framer. No input tells it apart.
+     - verdict
+     - reason
+   * - ``result_hold``, the lag select of field 13 stuck at 1 on bit 1 of lag 11, which is unused at ``LAGS`` = 10
+     - equivalent
+     - Each select copy takes zero during a solver reset, a scan index below ``LAGS``, the peak (itself a scan index), or the first lag of the tap window plus at most 4, which is at most ``LAGS - 1``. No input makes a copy read lag 11.
+   * - ``correlator_bank``, the valid stages lose their reset
+     - equivalent
+     - The stages only enable the accumulators. A stage left high after a link reset adds into sums that the next window clears in its first cycle, before rep 1 is captured or the result is held.
    * - ``ring_link`` never asserts its link reset in func mode
-     - The link reset only returns the update toggle to zero, which happens while ``lambda_request`` masks the ``clk_mac`` side, because the pins stay low for their minimum length. The copy reacts only to changes of the toggle, and a toggle that differs by a constant gives the same changes. In test mode the link reset follows the pins, which stay high.
+     - equivalent under the reset rules
+     - The link reset only returns the update toggle to zero, which happens while ``lambda_request`` masks the ``clk_mac`` side, because the pins stay low for their minimum length. The copy follows changes of the toggle, and a toggle that differs by a constant gives the same changes. In test mode the link reset follows the pins.
    * - ``report_unit`` ends its aborts when the grant queue is empty, even while a done status waits for its solve
+     - equivalent under the reset rules
      - Every status that the report unit takes belongs to a queued grant (next row), and a waiting done status keeps its grant at the head of the queue until its report is written, so the queue is never empty while one waits.
    * - ``grant_unit`` moves its queue read pointer on a report also when the queue is empty
-     - The pointer moves on a report, and every report comes from a queued grant, because every status entry that reaches ``clk_mac`` belongs to one. Every reset that empties the queue also clears the status FIFO and the framer, and ``rst_smp_n`` alone makes the report unit abort every queued grant before it reads statuses again. The only port difference is on ``mac_report_data`` while ``mac_report_valid`` is low, from report entries written from the power-up state before the first reset acts, where :doc:`interface` gives the port no value.
-   * - the blend weight's result register loads one ``clk_mac`` cycle later
-     - The weight changes only when the division ends, in the 15th cycle of a solve, and the blend reads the result from the 23rd cycle on. Captures give functional edges, so only shift edges, on which the register's gate is open, tell it apart.
-   * - the test enable of one ``result_hold`` field gate is tied low
-     - The test enable matters only on a shift edge.
+     - port difference only where undefined
+     - Every status entry that reaches ``clk_mac`` belongs to a queued grant, because every reset that empties the queue also clears the status FIFO and the framer, and ``rst_smp_n`` alone makes the report unit abort every queued grant before it reads statuses again. The mutant does change the report entries that the power-up state writes before the first reset acts, so ``mac_report_data`` differs while ``mac_report_valid`` is low, until the first report after reset. :doc:`interface` gives the port no value then.
+   * - ``solver_weight``, the result register loads in every cycle except the one after the division ends
+     - differs only after shift edges
+     - The new weight reaches the result in cycle 18 of a solve instead of 17, and the blend reads it from cycle ``LAGS + 13`` on. The other loads repeat the same weight. Captures give functional edges, so only a shift edge, on which the register's gate is open, tells it apart.
+   * - ``result_hold``, the test enable of the gate of lag 0 field 0 tied low
+     - differs only after shift edges
+     - The test enable matters only on a shift edge. After the shifts of the capture test, ``east_tap_data`` differs while ``east_tap_valid`` is low, until the next tap set.
 
 Unit chapters
 -------------
