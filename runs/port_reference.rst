@@ -99,3 +99,40 @@ database (before the constraint fix):
 The slew pass at first listed the SRAM pins too, because the lowered design
 limit gives them a limit that their views lack. Sign-off does not judge them,
 and the pass leaves them out.
+
+Run rel-f
+---------
+
+Run rel-f is one uninterrupted ``make signoff THREADS=10`` from a clean
+checkout of commit ``8caf596`` (10:17 to about 14:30). Its views are
+committed with this record, since the sign-off's rebuilt check compared them
+with the views of the release layout.
+
+.. code-block:: text
+
+   cts: 459 clock gates split into 1123 gates, 155 delay buffers
+   5_2_cts           timing: setup WNS -5.2 ps, hold WNS 8.0 ps     (6,158 hold buffers)
+   5_2_shift         hold WNS 10.0 ps                               (1,157 hold buffers)
+   5_3_global_route  timing: setup WNS 3.6 ps, TNS 0.0 ps, hold WNS 6.3 ps (185 hold buffers)
+   5_3_route         0 violations; setup WNS -56.2 ps, TNS -1499.5 ps, hold WNS 1.7 ps
+   eco setup pass    setup slow WNS -56.2 ps before, 5.0 ps after (41 swaps); 0 pins near the slew limit
+   eco shift pass    hold fast WNS -1.0 ps before, 1.7 ps after (1 swap)
+
+.. code-block:: text
+
+   SIGNOFF FAIL mousebird_bce (not signed off): 23 passed; failed: drc, slack, electrical, rebuilt; open: mutants, clocks
+   FAIL  slack        66 of 67 items passed   fail pending/*: nothing fails under the pending row mousebird_bce:slack: remove the row
+   FAIL  electrical   19 of 20 items passed   fail pending/*: nothing fails under the pending row mousebird_bce:electrical: remove the row
+   FAIL  drc          3 of 4 items passed     fail rule/V1.S.2: 1 ... at (175.13, 33.11)
+   OPEN  clocks       24 of 27 items passed   fail slew/func/TT: 82.701 ps (at most 60), u_history.sweep_write_reg/CLK; 3 of 17497 pins over
+   FAIL  rebuilt      0 of 7 items passed     (views of the release layout committed)
+
+Every setup, hold and slew item of func, shift and capture at SS and FF
+passes, and port skew passes in every mode. The own clock report gives skew
+68.2 ps (``clk_smp``) and 72.5 ps (``clk_mac``) at SS and 48.6 ps at FF for
+``clk_mac``, all within 80 ps, and insertion 404.9 and 423.4 ps at SS against
+350 ps. The controller run did not simulate, because the flow resized one
+select buffer to ``BUFx4f_ASAP7_75t_R``, which has no simulation model in
+``tests/cells``. Its RTL runs passed, with no select edge at a high clock
+input. The DRC marker, the three clock slew pins and the missing model were
+not analysed in the session.

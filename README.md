@@ -9,7 +9,7 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
-**Status: not signed off.** Release 1.0 is commit `bacb4e8`, the layout of the flow of commit `0a83eca`, built at
+**Status: not signed off.** The latest layout is run rel-f of commit `8caf596` ([After release 1.0](#after-release-10)). Release 1.0 is commit `bacb4e8`, the layout of the flow of commit `0a83eca`, built at
 full size inside the outline frozen at RTL freeze (305.64 x 152.82 µm). One uninterrupted `make signoff THREADS=8`
 from a clean checkout of it (run rel-c) gave SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS, IR drop and
 the rebuilt views, and every setup and hold path of the three modes meets at SS and FF but one input in shift
@@ -94,14 +94,15 @@ Open (each with its figure in `signoff/pending`):
 
 ## After release 1.0
 
-Run rel-e built a change of the clock tree and of the shift hold repair from a clean checkout of commit `c1b1e3c`
-(`runs/gate_copies.rst`). Each fast-domain clock gate is split into copies for groups of at most 12 registers within
-20 µm, which the tree builder balances as sinks, and every data input is taken 30 ps early in the shift hold repair.
-On that layout the skew met the limit (`clk_smp` 68.1 ps and `clk_mac` 54.2 ps at SS), sign-off's port skew and
-clock slew items passed in every mode, no hold path missed in any mode, and routing, LVS and equivalence passed, but SS insertion rose to 475.4 and 425.4 ps, one output missed setup
-by 9.4 ps, two data pins exceeded the slew limit by 0.5 ps at SS, and the controllers' timed run failed its switch
-check. The release flow therefore keeps its tree, and the change stays in the history for the next attempt. Its
-full sign-off was not run.
+Run rel-f built commit `8caf596` in one uninterrupted `make signoff THREADS=10` from a clean checkout
+(`runs/port_reference.rst`). It takes the gate copies of run rel-e into the flow, delays each controller's mux
+select by six buffers, reads every constraint file with the test pins that the flow frees already free (the port
+budgets had taken a controller register as their reference), and judges setup and slew in an ECO pass of the slow
+corner alone. On that layout every setup, hold and slew item of the three modes at SS and FF passes in sign-off, as
+does port skew, and the own skew check passes (68.2 and 72.5 ps at SS). Still open there: SS insertion 404.9 and
+423.4 ps, clock slew at TT on 3 pins (82.7 ps), one V1.S.2 DRC marker, the mutant draw (25 of 30), and the
+controller run, which stopped on a missing simulation model for a resized select buffer. Its views are committed.
+Run rel-e (`runs/gate_copies.rst`) was the first build of the gate copies.
 
 ## Using the repository
 
