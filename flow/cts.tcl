@@ -473,6 +473,162 @@ dict for {root domain} $clock_roots {
 }
 puts "cts: $moved registers moved off trunk nets"
 
+# Drive each gate copy's registers directly
+# The tree builder gives every gate copy a tree of its own, two buffers for
+# as few as four registers (about 31 ps at SS in run rel-h), and then delays
+# the rest of the domain to the depth of those trees. A copy holds at most
+# GATE_REGISTERS registers within GATE_SPAN, which it drives without help.
+set collapsed 0
+set gates_collapsed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [master_of $inst]] || $inst in $controller_gates} continue
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {[lindex $source 0] ne "root" || [dict get $clock_roots [lindex $source 1]] ni $flat_domains} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  set buffers {}
+  set pending [list $gated_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {[is_buffer [$iterm getInst]]} {
+        lappend buffers [$iterm getInst]
+        lappend pending [output_net [$iterm getInst]]
+      } elseif {$net ne $gated_net} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {![llength $buffers]} continue
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  foreach buffer $buffers {
+    set net [output_net $buffer]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr collapsed
+  }
+  incr gates_collapsed
+}
+puts "cts: $collapsed buffers below $gates_collapsed gate copies removed"
+
+# Trim the balancing buffers
+# The tree builder's delay buffers pad each branch to the deepest one that it
+# planned, and with the copies' trees gone they pad every register by about
+# 50 ps on average and the latest ones by 47 (clk_smp) and 113 ps (clk_mac)
+# in run rel-h. The deepest branch without padding sets the insertion. Each
+# delay buffer, from the root down, is removed while every register below it
+# stays within TREE_SKEW_TARGET of that branch, so the skew stays within the
+# target and the latest register moves to the deepest branch.
+proc late_arrival {pin} {
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+    set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+set_propagated_clock [all_clocks]
+set skew_target $::env(TREE_SKEW_TARGET)
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  dict for {root domain} $clock_roots {
+    if {$domain ni $flat_domains} continue
+
+    # Collect each register's arrival and the delay buffers above it
+    set arrival [dict create]
+    set below [dict create]
+    set delay [dict create]
+    set order {}
+    set pending [list [list [output_net [$block findInst $root]] {}]]
+    while {[llength $pending]} {
+      set pending [lassign $pending entry]
+      lassign $entry net above
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[is_buffer $inst]} {
+          set path $above
+          set output_time [late_arrival [get_pins $name/Y]]
+          set input_time [late_arrival [get_pins $name/A]]
+          if {[string match delaybuf_* $name] && $output_time ne "" && $input_time ne ""} {
+            dict set delay $name [expr {$output_time - $input_time}]
+            lappend order $name
+            lappend path $name
+          }
+          lappend pending [list [output_net $inst] $path]
+        } elseif {[regexp {^ICG} [master_of $inst]]} {
+          lappend pending [list [[$inst findITerm GCLK] getNet] $above]
+        } elseif {[is_register $inst]} {
+          set time [late_arrival [get_pins $name/CLK]]
+          if {$time eq ""} continue
+          dict set arrival $name $time
+          foreach buffer $above {
+            dict lappend below $buffer $name
+          }
+        }
+      }
+    }
+
+    # Find the deepest branch without padding
+    set deepest 0.0
+    set padded [dict create]
+    dict for {buffer names} $below {
+      foreach name $names {
+        set before [expr {[dict exists $padded $name] ? [dict get $padded $name] : 0.0}]
+        dict set padded $name [expr {$before + [dict get $delay $buffer]}]
+      }
+    }
+    dict for {name time} $arrival {
+      set natural [expr {$time - ([dict exists $padded $name] ? [dict get $padded $name] : 0.0)}]
+      set deepest [expr {max($deepest, $natural)}]
+    }
+    set floor [expr {$deepest - $skew_target}]
+
+    # Remove padding from the root down
+    set removed 0
+    foreach buffer $order {
+      if {![dict exists $below $buffer]} continue
+      set step [dict get $delay $buffer]
+      set lowest 1e9
+      foreach name [dict get $below $buffer] {
+        set lowest [expr {min($lowest, [dict get $arrival $name])}]
+      }
+      if {$lowest - $step < $floor} continue
+      foreach name [dict get $below $buffer] {
+        dict set arrival $name [expr {[dict get $arrival $name] - $step}]
+      }
+      set inst [$block findInst $buffer]
+      set feed [[$inst findITerm A] getNet]
+      set net [output_net $inst]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set times [dict values $arrival]
+    puts [format "cts: pass %d, clk_%s deepest unpadded branch %.1f ps, %d of %d delay buffers removed, estimate %.1f to %.1f ps" \
+      $pass $domain $deepest $removed [llength $order] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
+
 # Give the trunk a wide-spacing rule
 # Nets that drive only tree buffers get double spacing on M5 to M7 at the
 # minimum width. Double widths are even multiples of the minimum, which the
