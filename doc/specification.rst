@@ -473,6 +473,14 @@ builder balances the ungated flip-flops against the gate delay. A gate
 that drove all 32 flip-flops from one leaf took up to 117 ps at SS, against
 about 30 ps for a leaf buffer, and gave 104 ps of skew.
 
+The tree builder gives each copy a small tree of its own and then pads every
+other branch with delay buffers to the depth that it planned, which runs past
+its own deepest branch. After the build, each copy therefore drives its group
+directly, and the delay buffers are removed from the root down wherever every
+flip-flop below them stays within 60 ps of the deepest unpadded branch on the
+placement estimate. The insertion delay then follows the deepest branch, and
+the skew stays within that margin.
+
 .. _spec-resets:
 
 Resets

@@ -81,3 +81,9 @@ rel-h,global route,10,,49.5,0.0,4.0,0,,,194 hold buffers
 rel-h,detailed route,10,,-20.3,-48.2,1.6,,0,,no marker
 rel-h,eco,10,151415,7.1,0.0,1.6,,0,29012,6 swaps in the setup pass; shift hold -2.9 to 1.6 ps
 rel-h,sign-off,10,151415,7.1,0.0,1.6,,0,29012,SIGNOFF OPEN from commit 65ed8df: 28 passed; mutants open; own insertion check fails at 375.2 and 394.8 ps
+trial-trim,clock tree,10,,,,,,,,rel-h's placement with the gate copies driving their registers and the balancing buffers trimmed: SS insertion 341.6 and 353.4 ps and skew 57.3 and 51.0 ps on the placement estimate; taken into commit 3d10ff6
+rel-i,clock tree repair,10,,-2.9,-2.9,6.8,,,,clean checkout of 3d10ff6 with make THREADS=10 from the tree stage on rel-h's earlier stages; 3330 copy tree buffers and 101 of 109 fast-domain delay buffers removed; 5285 hold buffers; 1777 shift hold buffers after
+rel-i,global route,10,,46.0,0.0,6.1,0,,,101 hold buffers
+rel-i,detailed route,10,,9.7,0.0,7.0,,0,,no marker
+rel-i,eco,10,147623,9.7,0.0,7.0,,0,28083,no violation in any pass; nothing changed
+rel-i,sign-off,10,147623,9.7,0.0,7.0,,0,28083,SIGNOFF OPEN from commit 829cee3: 28 passed; mutants open; every own check passes with insertion 330.6 and 339.9 ps at SS

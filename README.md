@@ -9,11 +9,11 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
-**Status: not signed off.** The latest layout is run rel-h, the flow of commit `2abe01f`, and its sign-off ran
-from commit `65ed8df`, which adds that layout's views and pending rows (`runs/controller_feed.rst`). Its
-`signoff run -j 10 --record` gives SIGNOFF OPEN with 28 checks passing: every setup, hold, slew and port skew item of
-the three modes at SS, TT and FF, clock slew, routing, DRC, LVS, IR drop and the rebuilt views. The mutant draw
-(25 of 30 against 26) stays open there, and the own insertion check fails at SS (375.2 and 394.8 ps against 350 ps).
+**Status: not signed off.** The latest layout is run rel-i, the flow of commit `3d10ff6`, and its sign-off ran
+from commit `829cee3`, which adds that layout's views and pending rows (`runs/tree_trim.rst`). Its
+`signoff run -j 9 --record` gives SIGNOFF OPEN with 28 checks passing: every setup, hold, slew and port skew item of
+the three modes at SS, TT and FF, clock slew, routing, DRC, LVS, IR drop and the rebuilt views. Only the mutant draw
+(25 of 30 against 26) stays open there, and every own check passes, insertion included.
 Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run history](#run-history).
 
 ## RTL freeze
@@ -25,40 +25,40 @@ solver's lag select is copied for each of the 16 fields of the result hold (comm
 
 ## Targets and results
 
-Every figure comes from run rel-h (`runs/controller_feed.rst`): its stages from the clock tree on were built by
-`make signoff THREADS=10` in a clean checkout of commit `2abe01f`, on the earlier stages of run rel-f, whose inputs
+Every figure comes from run rel-i (`runs/tree_trim.rst`): its stages from the clock tree on were built by
+`make THREADS=10` in a clean checkout of commit `3d10ff6`, on the earlier stages of run rel-h, whose inputs
 are the same to the byte (each stage reruns when the content of its inputs changes). Sign-off figures are from the
-`signoff run -j 10 --record` of commit `65ed8df` on that build (`runs/signoff.csv`, worst paths in
-`runs/worst_paths.txt` and `runs/path_groups.txt`), own figures from the checks that `make signoff` ran after the
-first sign-off run of that build, and bench figures from the sign-off's bench runs.
+`signoff run -j 9 --record` of commit `829cee3` on that build (`runs/signoff.csv`, worst paths in
+`runs/worst_paths.txt` and `runs/path_groups.txt`), own figures from `make backend_checks` on the same build, and
+bench figures from the sign-off's bench runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, all modes, SS | 0 ps | 7.1 ps (func and capture, `clk_mac`) | sign-off |
-| hold, all modes, SS and FF | 0 ps | 1.6 ps at FF (`clk_smp`, and `scan_clk` in shift) | sign-off |
-| capture at 1.0 GHz and 800 MHz | met at SS and FF | `clk_smp` setup 46.8 ps, hold 1.6 ps; `clk_mac` 7.1 and 7.5 ps | sign-off, `runs/path_groups.txt` |
+| setup, all modes, SS | 0 ps | 9.7 ps (func and capture, `clk_mac`) | sign-off |
+| hold, all modes, SS and FF | 0 ps | 7.0 ps at FF (`clk_mac`) | sign-off |
+| capture at 1.0 GHz and 800 MHz | met at SS and FF | `clk_smp` setup 40.6 ps, hold 7.8 ps; `clk_mac` 9.7 and 7.0 ps | sign-off, `runs/path_groups.txt` |
 | crossings, sdc, constrained, exceptions | checked | pass | sign-off |
-| port skew at the port registers | 50 ps | within the limit in every mode and corner, at most 30.3 ps | sign-off clocks |
-| clock slew at the clock pins | 60 ps at TT | 39.6 ps | sign-off clocks |
-| insertion delay from the clock port, SS (FF) | 350 ps | clk_smp 375.2 (251.2), clk_mac 394.8 (256.0), clk_ring 295.6 (186.6) ps | `scripts/clock_report.tcl` |
-| skew per domain, SS (FF) | 80 ps | clk_smp 69.4 (49.9), clk_mac 71.7 (43.0), clk_ring 20.8 (10.8) ps | `scripts/clock_report.tcl` |
+| port skew at the port registers | 50 ps (`clk_smp`), 62.5 ps (`clk_mac`) | within the limit in every mode and corner, at most 25.6 ps | sign-off clocks |
+| clock slew at the clock pins | 60 ps at TT | 39.3 ps | sign-off clocks |
+| insertion delay from the clock port, SS (FF) | 350 ps | clk_smp 330.6 (222.0), clk_mac 339.9 (226.6), clk_ring 296.5 (187.0) ps | `scripts/clock_report.tcl` |
+| skew per domain, SS (FF) | 80 ps | clk_smp 49.6 (40.0), clk_mac 56.5 (45.7), clk_ring 23.2 (11.4) ps | `scripts/clock_report.tcl` |
 | slew, capacitance, fanout | 320 ps | within the limits | sign-off electrical |
 | static IR drop | 2.5% per rail | 1.99% | sign-off |
-| power | | 150.8 mW on the workload at TT | sign-off |
-| SLVT share | at most 32% of cells | 5.6% (8,548 of 151,415) | `scripts/cell_mix.tcl` |
-| outline, utilization | 46,700 to 46,710 µm²; 54% start, 70% at most | 46,708 µm²; 53.9% at the floorplan, 63.9% final | sign-off goals, `flow/check_floorplan.tcl` |
+| power | | 148.5 mW on the workload at TT | sign-off |
+| SLVT share | at most 32% of cells | 3.2% (4,769 of 147,623) | `scripts/cell_mix.tcl` |
+| outline, utilization | 46,700 to 46,710 µm²; 54% start, 70% at most | 46,708 µm²; 53.9% at the floorplan, 61.9% final | sign-off goals, `flow/check_floorplan.tcl` |
 | signals on M1 to M7 | no violation | M2 to M7, no router marker | route, sign-off routing |
 | DRC, LVS | no class beyond a stock block's; clean | pass; no short and no open | sign-off |
 | `rtl` equivalence of the final netlist | pass | pass (7 of 7 items) | sign-off |
 | scan | 16 balanced chains, one domain each | 16 chains of 261 to 1,164, reordered after the tree; the shift simulation passes through every chain | `flow/scan_reorder.tcl`, `tests/scan/shift.py` |
-| clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, no select edge with a clock high, narrowest phase 478.5 ps against 75 ps | `make occ` |
+| clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, no select edge with a clock high, narrowest phase 482.6 ps against 75 ps | `make occ` |
 | coverage | 90% lines and branches | 99.7%, 97.8% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off |
 | burst spacing | 64 `clk_smp` cycles | 64 | sign-off goals |
 | tap deadline | at most 80 cycles | 59 | sign-off goals |
 | stream delay (data, valid, start) | exactly 96 cycles | 96 to 96 | sign-off goals |
-| cells | 150,000 synthesized at most; 129,837 planned | 131,066 synthesized, 151,415 final | sign-off size, `scripts/cell_mix.tcl` |
+| cells | 150,000 synthesized at most; 129,837 planned | 131,066 synthesized, 147,623 final | sign-off size, `scripts/cell_mix.tcl` |
 
 ## What is closed and open
 
@@ -68,27 +68,25 @@ Closed:
 - The outline is frozen in the flow, and the floorplan places the pins from committed pin order files
   (`flow/pin_order/`), which the hand-off goes with.
 - Setup and hold in func, shift and capture at SS and FF, at-speed capture at 1.0 GHz and 800 MHz, slew, port skew,
-  clock slew, routing, DRC, LVS and IR drop, in run rel-h.
-- The back-end flow runs through every stage in `make`, with gate copies balanced as sinks of the tree, the
-  controllers' gates fed from their port nets, the scan chains reordered after the tree, a threshold-voltage ECO
-  on the routed database in a setup, a functional and a shift pass (`flow/eco.tcl`), the hand-off views
+  clock slew, routing, DRC, LVS and IR drop, in run rel-i.
+- Insertion delay and skew in every domain at SS and FF: 330.6 ps (`clk_smp`) and 339.9 ps (`clk_mac`) at SS in
+  run rel-i. Each gate copy drives its registers directly, and the tree builder's balancing buffers are trimmed
+  against the deepest unpadded branch (`runs/tree_trim.rst`).
+- The back-end flow runs through every stage in `make`, with gate copies balanced as sinks of the tree and then
+  driving their registers directly, the balancing buffers trimmed, the controllers' gates fed from their port
+  nets, the scan chains reordered after the tree, a threshold-voltage ECO on the routed database in a setup, a functional and a shift pass (`flow/eco.tcl`), the hand-off views
   (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the clock
   controllers simulated on the final netlist with SS and FF delays (`make occ`).
 
 Open (each with its figure in `signoff/pending`):
 - The block is not signed off.
-- SS insertion in both fast domains, 375.2 and 394.8 ps against 350 ps. About 100 ps pass before each controller's
-  mux output (port, pin buffer, repeater, gate and mux), and the tree builder adds delay buffers behind each mux
-  and two levels below every gate copy to balance the gated registers. Four attempts are recorded: leaf gate
-  splits and higher gates (tree-16, tree-17), gate copies balanced as sinks (rel-e, rel-f), and the controller feed
-  (rel-h, 29 ps gained). Removing the trees below the gate copies was tried at the tree stage and spread the gated
-  registers to 93 ps of skew (`runs/clock_tree.rst`, `runs/gate_copies.rst`, `runs/controller_feed.rst`).
 - The mutants of the current RTL: 25 of 30 against 26. None of the survivors changes a port value that the
   interface defines (the specification's verification section).
 - SRAM timing rests on typical-only Liberty views with a 10% derate, so figures through the macros are estimates.
 - DRC runs on 100 of the die's 496 windows, as sign-off draws them. In run rel-f one V1.S.2 marker came from a
   router via on a clock gate's pin finger 20.6 nm from the cell's own V1 cut, a rule that the tech LEF does not give
-  the router. A scan of rel-h's routed DEF found no such pair, but the flow has no step that would prevent one.
+  the router. A scan of rel-h's routed DEF found no such pair, and rel-i's DEF was not scanned. Sign-off found no
+  marker in rel-i's windows, but the flow has no step that would prevent one.
 
 ## Run history
 
@@ -98,6 +96,7 @@ Open (each with its figure in `signoff/pending`):
 | rel-e | `c1b1e3c` | gate copies balanced as sinks, built outside the flow | skew met; insertion 475.4 and 425.4 ps; controller switch failure (`runs/gate_copies.rst`) |
 | rel-f | `8caf596` | gate copies in the flow, mux select delay, constraints read with the test pins free | 23 passed; 3 clock slew pins at TT, one V1.S.2 marker (`runs/port_reference.rst`) |
 | rel-h | `2abe01f`, sign-off `65ed8df` | registers off trunk nets, controller feed | SIGNOFF OPEN, 28 passed; insertion and mutants open (`runs/controller_feed.rst`) |
+| rel-i | `3d10ff6`, sign-off `829cee3` | gate copies without trees, balancing buffers trimmed | SIGNOFF OPEN, 28 passed; every own check passes; mutants open (`runs/tree_trim.rst`) |
 
 `runs/runs.csv` lists every run by stage.
 
