@@ -74,8 +74,8 @@ Closed:
   against the deepest unpadded branch (`runs/tree_trim.rst`).
 - The back-end flow runs through every stage in `make`, with gate copies balanced as sinks of the tree and then
   driving their registers directly, the balancing buffers trimmed, the controllers' gates fed from their port
-  nets, the scan chains reordered after the tree, a threshold-voltage ECO on the routed database in a setup, a functional and a shift pass (`flow/eco.tcl`), the hand-off views
-  (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the clock
+  nets, the scan chains reordered after the tree, a threshold-voltage ECO on the routed database in a setup, a
+  functional and a shift pass (`flow/eco.tcl`), the hand-off views (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the clock
   controllers simulated on the final netlist with SS and FF delays (`make occ`).
 
 Open (each with its figure in `signoff/pending`):
