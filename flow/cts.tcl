@@ -235,12 +235,22 @@ proc register_groups {registers} {
     [register_groups [lrange $sorted $half end]]]
 }
 
+proc domain_gates {} {
+  global block controller_gates clock_roots flat_domains
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [master_of $inst]] || $inst in $controller_gates} continue
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {[lindex $source 0] eq "root" && [dict get $clock_roots [lindex $source 1]] in $flat_domains} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
 set gate_count 0
 set copies 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [master_of $inst]] || $inst in $controller_gates} continue
-  set source [clock_source [[$inst findITerm CLK] getNet]]
-  if {[lindex $source 0] ne "root" || [dict get $clock_roots [lindex $source 1]] ni $flat_domains} continue
+foreach inst [domain_gates] {
   set gated_net [[$inst findITerm GCLK] getNet]
   set registers {}
   foreach iterm [$gated_net getITerms] {
@@ -480,10 +490,7 @@ puts "cts: $moved registers moved off trunk nets"
 # GATE_REGISTERS registers within GATE_SPAN, which it drives without help.
 set collapsed 0
 set gates_collapsed 0
-foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [master_of $inst]] || $inst in $controller_gates} continue
-  set source [clock_source [[$inst findITerm CLK] getNet]]
-  if {[lindex $source 0] ne "root" || [dict get $clock_roots [lindex $source 1]] ni $flat_domains} continue
+foreach inst [domain_gates] {
   set gated_net [[$inst findITerm GCLK] getNet]
   set sinks {}
   set buffers {}
