@@ -308,7 +308,8 @@ Because ``east_start`` leaves 65 cycles after beat ``S + 31`` entered, a tap
 set can end before or after its own burst's ``east_start``, so the equalizer
 must not pair it with the last ``east_start``. It applies, at each burst's
 first payload beat, the tap set received last. Tap sets come in grant order,
-one for each done report, and are never back-pressured.
+one for each done report, and are never back-pressured. ``east_tap_data`` and
+``east_tap_last`` have no defined value while ``east_tap_valid`` is low.
 
 Reports
 ~~~~~~~
@@ -317,7 +318,8 @@ Every grant that the port takes gets exactly one report, in grant order, also
 when its burst is dropped or aborted, unless ``rst_mac_n`` discards it. A
 report stays on ``mac_report_data`` with ``mac_report_valid`` high until the
 edge at which ``mac_report_ready`` is high. A dropped or aborted report carries the ONU ID, the status and the start,
-and zero in every other field.
+and zero in every other field. ``mac_report_data`` has no defined value while
+``mac_report_valid`` is low.
 
 A grant is outstanding from the edge that takes it until the edge that takes
 its report. At most 8 grants are outstanding. ``mac_grant_ready`` is low while
@@ -535,3 +537,6 @@ In test mode the reset pins drive the domain resets directly, bypassing their
 synchronizers. The rules for ``test_mode``, ``test_occ_select``, ``scan_en``,
 ``scan_clk`` and the functional clocks around a capture are the tester rules
 in the clock controller section of :doc:`clocking`.
+
+A shift edge loads the scan chains, so after one no functional output has a
+defined value until every reset pin has been low and has been released again.

@@ -579,14 +579,23 @@ Sign-off repeats the runs on the RTL with one drawn mutant at a time. With the
 default draw, the runs catch 25 of 30 mutants over all modules and 18 of 20 in
 control logic, against bars of 26 and 14. The draw over all modules therefore
 misses its bar by one mutant, and the miss stands in the sign-off pending list.
+Sign-off would replace two of the survivors by a proof of equivalence and set
+two aside as changes seen only through a clock gate's test pin, but on a block
+of this size its proofs stop at their time limit and it skips that analysis.
 
 The seven survivors are weaknesses of the testbench that no better test can
 remove, because none of them changes a port value that :doc:`interface`
-defines. To confirm this, the port outputs of each mutated RTL were traced in
-every cycle of all twelve runs, from a start of all ones and from a random
-start, and compared with the unmutated RTL. Five give identical traces. The
-other two differ only in values that :doc:`interface` leaves open, which are
-named in the table.
+defines. ``make mutant_traces`` shows this for every survivor of the sign-off
+run. It traces each output port of the mutated and the unmutated RTL in every
+``clk_smp`` and ``clk_mac`` cycle of all twelve runs, from a start of all ones
+and from a random start, and compares the traces in two views. The defined
+view leaves out what :doc:`interface` gives no value: data ports while their
+valid is low, the stream in its first cycles after reset, everything before
+the first reset and from a shift edge until every reset has acted again. The
+raw view keeps every port in every cycle. A survivor fails the check when its
+defined view differs, and a caught control mutant must differ. Five survivors
+give identical raw traces, and the other two differ only in the values named
+in the table.
 
 Two survivors are equivalent for every input. Two more are equivalent for every
 input that keeps the rules of :doc:`interface`: every reset low for at least
@@ -624,7 +633,7 @@ shifting, which the scan shift simulation of the netlist finds.
      - Every status entry that reaches ``clk_mac`` belongs to a queued grant, because every reset that empties the queue also clears the status FIFO and the framer, and ``rst_smp_n`` alone makes the report unit abort every queued grant before it reads statuses again. The mutant does change the report entries that the power-up state writes before the first reset acts, so ``mac_report_data`` differs while ``mac_report_valid`` is low, until the first report after reset. :doc:`interface` gives the port no value then.
    * - ``solver_weight``, the result register loads in every cycle except the one after the division ends
      - differs only after shift edges
-     - The new weight reaches the result in cycle 18 of a solve instead of 17, and the blend reads it from cycle ``LAGS + 13`` on. The other loads repeat the same weight. Captures give functional edges, so only a shift edge, on which the register's gate is open, tells it apart.
+     - The new weight reaches the result in cycle 18 of a solve instead of 17, and the blend reads it from cycle ``LAGS + 13`` on. The other loads repeat the same weight. Captures give functional edges, so only a shift edge, on which the register's gate is open, tells it apart. No port shows it in the twelve runs, the shifts of the capture test included.
    * - ``result_hold``, the test enable of the gate of lag 0 field 0 tied low
      - differs only after shift edges
      - The test enable matters only on a shift edge. After the shifts of the capture test, ``east_tap_data`` differs while ``east_tap_valid`` is low, until the next tap set.

@@ -227,8 +227,17 @@ occ: $(BUILD)/6_final.v $(BUILD)/6_final.spef
 	  --slow-liberty '$(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)' \
 	  --fast-liberty '$(FAST_LIBS) $(SLVT_FAST_LIBS) $(MACRO_LIBS)' 2>&1 | tee $(LOGS)/occ.log
 
+# Port traces of the surviving mutants against the unmutated RTL
+# They read the mutants folder of the sign-off run below.
+MUTANTS_DIR ?= build/signoff-full/mutants
+.PHONY: mutant_traces
+mutant_traces:
+	@mkdir -p $(LOGS)
+	$(PYTHON) tests/mutants/compare_traces.py --mutants $(MUTANTS_DIR) --work $(BUILD)/mutant_traces --jobs 4 \
+	  2>&1 | tee $(LOGS)/mutant_traces.log
+
 # Every own check runs, and the target fails if any of them failed.
-OWN_CHECKS = clock_report cell_mix scan_shift floorplan_final xprop occ
+OWN_CHECKS = clock_report cell_mix scan_shift floorplan_final xprop occ mutant_traces
 backend_checks:
 	@failed="" ; for check in $(OWN_CHECKS) ; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check" ; done ; \

@@ -1714,11 +1714,11 @@ module mousebird_bce_tb;
   // Runs
 
   // Mutants that no run catches
-  // Seven drawn mutants pass every run. Their port traces match the unmutated
-  // RTL in every cycle of all twelve runs, except the two noted below, which
-  // differ only in port values that the interface leaves undefined. No check
-  // here stands for them, and the specification's verification section lists
-  // them as weaknesses.
+  // Seven drawn mutants pass every run. The port traces of make
+  // mutant_traces match the unmutated RTL in every cycle of all twelve runs,
+  // except for the two noted below, which differ only in port values that the
+  // interface leaves undefined. No check here stands for them, and the
+  // specification's verification section lists them as weaknesses.
   //
   // The select of result_hold field 13 stuck at 1 on bit 1 of unused lag 11
   // is equivalent. Every select copy takes zero during a solver reset, a scan
