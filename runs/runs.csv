@@ -87,3 +87,4 @@ rel-i,global route,10,,46.0,0.0,6.1,0,,,101 hold buffers
 rel-i,detailed route,10,,9.7,0.0,7.0,,0,,no marker
 rel-i,eco,10,147623,9.7,0.0,7.0,,0,28083,no violation in any pass; nothing changed
 rel-i,sign-off,10,147623,9.7,0.0,7.0,,0,28083,SIGNOFF OPEN from commit 829cee3: 28 passed; mutants open; every own check passes with insertion 330.6 and 339.9 ps at SS
+tree-test,clock tree,10,,,,,,,,rel-i's stitched database with the gate selection of commit 9cd0ec5 in one proc: log lines and 5_2_tree.odb equal to rel-i's byte for byte

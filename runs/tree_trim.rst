@@ -180,3 +180,12 @@ The SRAM clock buffers hang on tree nets as before, and removed delay buffers
 above them moved them with the registers of the same branch. No timing item
 through the SRAMs failed. ``.ci/run`` on a clean clone of commit ``829cee3``
 with an empty home folder gave 4 passed, 0 failed.
+
+Gate selection in one proc
+--------------------------
+
+Commit ``9cd0ec5`` moves the selection of the fast domains' clock gates,
+which the copy step and the collapse step of the tree stage both made, into
+one proc. The tree stage was rerun with ``make tree THREADS=10`` on rel-i's
+stitched database. Its log lines equal rel-i's, and ``5_2_tree.odb`` is the
+same file to the byte (``cmp``), so the stages after it are rel-i's.

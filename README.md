@@ -53,7 +53,7 @@ bench figures from the sign-off's bench runs.
 | scan | 16 balanced chains, one domain each | 16 chains of 261 to 1,164, reordered after the tree; the shift simulation passes through every chain | `flow/scan_reorder.tcl`, `tests/scan/shift.py` |
 | clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, no select edge with a clock high, narrowest phase 482.6 ps against 75 ps | `make occ` |
 | coverage | 90% lines and branches | 99.7%, 97.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20; no survivor changes a defined port value | sign-off, `make mutant_traces` |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off |
 | burst spacing | 64 `clk_smp` cycles | 64 | sign-off goals |
 | tap deadline | at most 80 cycles | 59 | sign-off goals |
@@ -80,8 +80,11 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - The block is not signed off.
-- The mutants of the current RTL: 25 of 30 against 26. None of the survivors changes a port value that the
-  interface defines (the specification's verification section).
+- The mutants of the current RTL: 25 of 30 against 26. The pending row starts with `tool:`, because sign-off's
+  proofs stop at a fixed 20 s of CPU whatever the patience and its analysis of test-pin-only changes is skipped
+  as "the design is too large", and four of the five survivors are in those classes. The own check
+  `make mutant_traces` stands in: no survivor of either draw changes a port value that the interface defines, in
+  any cycle of the twelve runs from two starts (`runs/mutant_traces.rst`).
 - SRAM timing rests on typical-only Liberty views with a 10% derate, so figures through the macros are estimates.
 - DRC runs on 100 of the die's 496 windows, as sign-off draws them. In run rel-f one V1.S.2 marker came from a
   router via on a clock gate's pin finger 20.6 nm from the cell's own V1 cut, a rule that the tech LEF does not give
@@ -114,7 +117,7 @@ sign-off command `signoff`, which is the project's sign-off: only its `SIGNOFF P
 | `make stitch`, `tree`, `reorder`, `cts`, `shift`, `global_route`, `route`, `eco`, `final`, `gds` | the back-end stages: scan stitching, port buffers and clock trees, scan chain reorder on the trees, timing repair, shift-mode hold repair, global routing with repair, detailed routing, the threshold-voltage ECO on the routed database in a functional and a shift pass (`ECO=0` turns it off), final database and the GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty for each mode at SS and FF, netlists, SPEF and SDC |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and every own check below; it fails if either fails |
-| `make clock_report`, `cell_mix`, `scan_shift`, `floorplan_final`, `xprop`, `occ` | the own checks: skew and insertion per domain at SS and FF, utilization and SLVT share, scan shift through every chain of the final netlist, floorplan and scan targets on the final layout, the four-state reset simulation and the clock controller simulation |
+| `make clock_report`, `cell_mix`, `scan_shift`, `floorplan_final`, `xprop`, `occ`, `mutant_traces` | the own checks: skew and insertion per domain at SS and FF, utilization and SLVT share, scan shift through every chain of the final netlist, floorplan and scan targets on the final layout, the four-state reset simulation, the clock controller simulation, and the port traces of the sign-off run's surviving mutants against the unmutated RTL |
 | `make routed_image`, `make image` | the routed and the placed layout pictures |
 | `scripts/path_excerpts.py RUN --out FILE --groups FILE` | the worst setup and hold path of each mode and corner of a sign-off run, and the worst slack of every path group with the capture mode's worst path per clock |
 | `tests/unit/frontend/run_frontend_tests.py`, `tests/unit/solver/run_solver_tests.py`, `tests/unit/control/run_control_tests.sh`, `tests/unit/model/run` | the unit benches of the front end, solver, control logic and model |
