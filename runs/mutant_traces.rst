@@ -81,7 +81,7 @@ Results on the draw of rel-i
      every port equal in every cycle of 24 runs
    survivor 20: ... test_enable stuck at 0 at pin SE of u_result_hold.lag[0].held.field_hold[0].field_gate.gate_cell
      differs only where the interface gives no value, in 2 of 24 runs; the first:
-       +test=reset_edge +seed=10 from ones: line 23022: unmutated 'TRACE 11576000 east_tap_data 00fff000...',
+       +test=reset_edge +seed=10 from ones: line 23022: unmutated 'TRACE 11576000 east_tap_data fff000fff000...',
        mutant 'TRACE 11576000 mac_report_data 4ad3000000000049'
    survivor 90: ... ring_link.cleared stuck at 0 ...
      every port equal in every cycle of 24 runs

@@ -17,19 +17,13 @@ module mutant_trace;
   logic         printed;
   logic         raw;
 
-  // Last printed value of each port
-  logic         east_valid_last;
-  logic [511:0] east_data_last;
-  logic         east_start_last;
-  logic         tap_valid_last;
-  logic         tap_last_last;
-  logic [127:0] tap_data_last;
-  logic         grant_ready_last;
-  logic         report_valid_last;
-  logic [63:0]  report_last;
-  logic [15:0]  mac_time_last;
-  logic         ring_out_last;
-  logic [15:0]  scan_out_last;
+  // Output ports in trace order
+  localparam int PORTS = 12;
+  localparam string NAMES [PORTS] = '{"east_valid", "east_data", "east_start", "east_tap_valid", "east_tap_last",
+                                       "east_tap_data", "mac_grant_ready", "mac_report_valid", "mac_report_data",
+                                       "mac_time", "ring_out", "scan_out"};
+
+  logic [511:0] last_value [PORTS];
 
   initial begin
     started         = 1'b0;
@@ -88,54 +82,18 @@ module mutant_trace;
 
   // Print each port whose value changed
   task automatic print_changes();
-    if (!printed || bench.east_valid !== east_valid_last) begin
-      $display("TRACE %0t east_valid %b", $time, bench.east_valid);
+    logic [511:0] value [PORTS];
+
+    value = '{512'(bench.east_valid), east_data_shown, 512'(bench.east_start), 512'(bench.east_tap_valid),
+              512'(tap_last_shown), 512'(tap_data_shown), 512'(bench.mac_grant_ready),
+              512'(bench.mac_report_valid), 512'(report_shown), 512'(bench.mac_time), 512'(bench.ring_out),
+              512'(bench.scan_out)};
+    for (int port = 0; port < PORTS; port++) begin
+      if (!printed || value[port] !== last_value[port]) begin
+        $display("TRACE %0t %s %0h", $time, NAMES[port], value[port]);
+      end
     end
-    if (!printed || east_data_shown !== east_data_last) begin
-      $display("TRACE %0t east_data %h", $time, east_data_shown);
-    end
-    if (!printed || bench.east_start !== east_start_last) begin
-      $display("TRACE %0t east_start %b", $time, bench.east_start);
-    end
-    if (!printed || bench.east_tap_valid !== tap_valid_last) begin
-      $display("TRACE %0t east_tap_valid %b", $time, bench.east_tap_valid);
-    end
-    if (!printed || tap_last_shown !== tap_last_last) begin
-      $display("TRACE %0t east_tap_last %b", $time, tap_last_shown);
-    end
-    if (!printed || tap_data_shown !== tap_data_last) begin
-      $display("TRACE %0t east_tap_data %h", $time, tap_data_shown);
-    end
-    if (!printed || bench.mac_grant_ready !== grant_ready_last) begin
-      $display("TRACE %0t mac_grant_ready %b", $time, bench.mac_grant_ready);
-    end
-    if (!printed || bench.mac_report_valid !== report_valid_last) begin
-      $display("TRACE %0t mac_report_valid %b", $time, bench.mac_report_valid);
-    end
-    if (!printed || report_shown !== report_last) begin
-      $display("TRACE %0t mac_report_data %h", $time, report_shown);
-    end
-    if (!printed || bench.mac_time !== mac_time_last) begin
-      $display("TRACE %0t mac_time %h", $time, bench.mac_time);
-    end
-    if (!printed || bench.ring_out !== ring_out_last) begin
-      $display("TRACE %0t ring_out %b", $time, bench.ring_out);
-    end
-    if (!printed || bench.scan_out !== scan_out_last) begin
-      $display("TRACE %0t scan_out %h", $time, bench.scan_out);
-    end
-    east_valid_last   = bench.east_valid;
-    east_data_last    = east_data_shown;
-    east_start_last   = bench.east_start;
-    tap_valid_last    = bench.east_tap_valid;
-    tap_last_last     = tap_last_shown;
-    tap_data_last     = tap_data_shown;
-    grant_ready_last  = bench.mac_grant_ready;
-    report_valid_last = bench.mac_report_valid;
-    report_last       = report_shown;
-    mac_time_last     = bench.mac_time;
-    ring_out_last     = bench.ring_out;
-    scan_out_last     = bench.scan_out;
+    last_value = value;
   endtask
 
 endmodule
