@@ -29,14 +29,16 @@ about 843,000 cells, and ABC stops at a fixed CPU limit:
    prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof8.blif; strash; miter proof.aig; ...'
 
 The log of the proof for survivor 8 is empty. The command's help says that
-``patience`` multiplies every tool's time-out. A scratch copy of the
-configuration with ``patience = 32`` (the project's setting is 4) and
-``signoff run --only mutants -j 4`` gave the same limit in every proof
-command:
+``patience`` multiplies every tool's time-out. A scratch clone of commit
+``9cd0ec5`` (the RTL of rel-i) with ``patience = 32`` in place of the
+project's 4 ran ``signoff run --only mutants -j 4`` in 488 s. All 50 of its
+proof commands kept the same limit, and the verdict did not change:
 
 .. code-block:: text
 
    prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof0.blif; strash; miter proof.aig; ...'
+   note: survivors were not tried for differences that no output uses: the design is too large
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
 The pending row therefore starts with ``tool:``, and an own check stands in.
 

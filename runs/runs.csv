@@ -88,3 +88,4 @@ rel-i,detailed route,10,,9.7,0.0,7.0,,0,,no marker
 rel-i,eco,10,147623,9.7,0.0,7.0,,0,28083,no violation in any pass; nothing changed
 rel-i,sign-off,10,147623,9.7,0.0,7.0,,0,28083,SIGNOFF OPEN from commit 829cee3: 28 passed; mutants open; every own check passes with insertion 330.6 and 339.9 ps at SS
 tree-test,clock tree,10,,,,,,,,rel-i's stitched database with the gate selection of commit 9cd0ec5 in one proc: log lines and 5_2_tree.odb equal to rel-i's byte for byte
+patience-probe,mutants,10,,,,,,,,scratch clone of 9cd0ec5 with patience 32: signoff run --only mutants -j 4 in 488 s; every proof at prlimit --cpu=20; 25 of 30 caught as with patience 4
