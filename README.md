@@ -78,7 +78,7 @@ Closed:
   functional and a shift pass (`flow/eco.tcl`), the hand-off views (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the clock
   controllers simulated on the final netlist with SS and FF delays (`make occ`).
 
-Open (each with its figure in `signoff/pending`):
+Open (the mutant draw stands in `signoff/pending` with its figure, and the other items are caveats of the results):
 - The block is not signed off.
 - The mutants of the current RTL: 25 of 30 against 26. The pending row starts with `tool:`, because sign-off's
   proofs stop at a fixed 20 s of CPU whatever the patience and its analysis of test-pin-only changes is skipped
