@@ -10,11 +10,8 @@ VIEW_SDC_capture = constraints/capture.sdc
 VIEW_LIBS_ss = $(SLOW_LIBS) $(SLVT_SLOW_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_ff = $(FAST_LIBS) $(SLVT_FAST_LIBS) $(MACRO_LIBS)
 
-# Commit of the layout
-# The last commit that changed the layout's sources names the layout, so a
-# later commit elsewhere leaves the views' headers as they are.
-VIEW_SOURCES = Makefile flow rtl constraints
-VIEW_COMMIT ?= $(shell git log -1 --format=%H -- $(VIEW_SOURCES))$(if $(shell git status --porcelain -- $(VIEW_SOURCES)),+modified)
+# Digest of the layout, read when a view is written
+VIEW_DIGEST = VIEW_LAYOUT_DIGEST=$$(sha256sum $(BUILD)/6_final.def | cut -c1-16)
 
 VIEW_LAYOUT = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v
 VIEW_COPIES = $(VIEWS)/$(TOP).gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
@@ -52,18 +49,18 @@ $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.spef
 	$(call report_views,$@)
 
 # Write the abstract and the netlists
-$(VIEW_LAYOUT) &: $(BUILD)/6_final.odb flow/views.tcl $(COMMON_TCL)
+$(VIEW_LAYOUT) &: $(BUILD)/6_final.odb $(BUILD)/6_final.def flow/views.tcl $(COMMON_TCL)
 	@mkdir -p $(VIEWS) $(LOGS)
-	$(call run_stage,views_layout,VIEWS=$(VIEWS) VIEW=layout VIEW_COMMIT=$(VIEW_COMMIT) $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_layout,VIEWS=$(VIEWS) VIEW=layout $(VIEW_DIGEST) $(OPENROAD) flow/views.tcl)
 	$(call report_views,$(VIEW_LAYOUT))
 
 # Write a timing model for each mode and corner
 # The slow session of a mode also writes the mode's SDC.
 define view_model
 $(VIEWS)/$(TOP)_$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEWS)/$(TOP)_$(1).sdc) &: \
-    $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/views.tcl $(COMMON_TCL) $(VIEW_SDC_$(1))
+    $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef flow/views.tcl $(COMMON_TCL) $(VIEW_SDC_$(1))
 	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(LOGS)
-	$$(call run_stage,views_$(1)_$(2),VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW=model VIEW_COMMIT=$(VIEW_COMMIT) VIEW_MODE=$(1) \
+	$$(call run_stage,views_$(1)_$(2),VIEWS=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW=model $$(VIEW_DIGEST) VIEW_MODE=$(1) \
 	  VIEW_CORNER=$(2) VIEW_SDC='$(VIEW_SDC_$(1))' VIEW_LIBS='$(VIEW_LIBS_$(2))' $(OPENROAD) flow/views.tcl)
 	$$(call report_views,$(VIEWS)/$(TOP)_$(1)_$(2).lib $(if $(filter ss,$(2)),$(VIEWS)/$(TOP)_$(1).sdc))
 endef

@@ -5,21 +5,23 @@ source flow/common.tcl
 set views $::env(VIEWS)
 set view $::env(VIEW)
 
-set commit $::env(VIEW_COMMIT)
-if {$commit eq ""} {
-  error "views: the layout's commit is unknown"
+set digest $::env(VIEW_LAYOUT_DIGEST)
+if {![regexp {^[0-9a-f]{16}$} $digest]} {
+  error "views: the layout's digest '$digest' is not a SHA-256 prefix"
 }
 
-# Head a view with its generator and the layout's commit
+# Head a view with its generator and the layout's digest
 # The header is written here and not when the views are committed, because
-# sign-off compares the committed LEF with the built one byte for byte.
+# sign-off compares the committed LEF with the built one byte for byte. The
+# digest of the final DEF names the layout, so a rebuild of the same layout
+# from any later commit writes the same header.
 proc stamp {path open_comment close_comment} {
-  global commit
+  global digest
   set file [open $path]
   set text [read $file]
   close $file
   set file [open $path w]
-  puts $file [string trim "$open_comment Written by flow/views.tcl from the layout of commit $commit $close_comment"]
+  puts $file [string trim "$open_comment Written by flow/views.tcl from the final layout, DEF SHA-256 $digest $close_comment"]
   puts -nonewline $file $text
   close $file
 }
