@@ -89,3 +89,5 @@ rel-i,eco,10,147623,9.7,0.0,7.0,,0,28083,no violation in any pass; nothing chang
 rel-i,sign-off,10,147623,9.7,0.0,7.0,,0,28083,SIGNOFF OPEN from commit 829cee3: 28 passed; mutants open; every own check passes with insertion 330.6 and 339.9 ps at SS
 tree-test,clock tree,10,,,,,,,,rel-i's stitched database with the gate selection of commit 9cd0ec5 in one proc: log lines and 5_2_tree.odb equal to rel-i's byte for byte
 patience-probe,mutants,10,,,,,,,,scratch clone of 9cd0ec5 with patience 32: signoff run --only mutants -j 4 in 488 s; every proof at prlimit --cpu=20; 25 of 30 caught as with patience 4
+rel-j,synthesis to GDS,10,147623,9.7,0.0,7.0,0,0,28083,clean clone of 9cd0ec5 with make signoff THREADS=10 from an empty build folder: every database from 1_synth.v to 6_final.odb equal to rel-i's byte for byte; sign-off stopped on the rebuilt check (LEF header named a commit)
+rel-j,sign-off,10,147623,9.7,0.0,7.0,,0,28083,make signoff THREADS=10 at commit 18eb293 in the same clone (views named by the DEF digest; no stage reran): SIGNOFF OPEN with 28 passed; mutants open

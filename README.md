@@ -9,11 +9,13 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
-**Status: not signed off.** The latest layout is run rel-i, the flow of commit `3d10ff6`, and its sign-off ran
-from commit `829cee3`, which adds that layout's views and pending rows (`runs/tree_trim.rst`). Its
-`signoff run -j 9 --record` gives SIGNOFF OPEN with 28 checks passing: every setup, hold, slew and port skew item of
-the three modes at SS, TT and FF, clock slew, routing, DRC, LVS, IR drop and the rebuilt views. Only the mutant draw
-(25 of 30 against 26) stays open there, and every own check passes, insertion included.
+**Status: not signed off.** The latest layout is run rel-j, a `make signoff THREADS=10` that built every stage
+from an empty build folder at commit `9cd0ec5`. Every database equals that of the earlier run rel-i byte for byte.
+Its sign-off and own checks ran at commit `18eb293`, whose views name the layout by the digest of its DEF
+(`runs/clean_rebuild.rst`). The sign-off gives SIGNOFF OPEN with 28 checks passing: every setup, hold, slew and port
+skew item of the three modes at SS, TT and FF, clock slew, routing, DRC, LVS, IR drop and the rebuilt views. Only the
+mutant draw (25 of 30 against 26) stays open there, as a fault of the command on a block of this size, and every own
+check passes, insertion included.
 Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run history](#run-history).
 
 ## RTL freeze
@@ -25,12 +27,12 @@ solver's lag select is copied for each of the 16 fields of the result hold (comm
 
 ## Targets and results
 
-Every figure comes from run rel-i (`runs/tree_trim.rst`): its stages from the clock tree on were built by
-`make THREADS=10` in a clean checkout of commit `3d10ff6`, on the earlier stages of run rel-h, whose inputs
-are the same to the byte (each stage reruns when the content of its inputs changes). Sign-off figures are from the
-`signoff run -j 9 --record` of commit `829cee3` on that build (`runs/signoff.csv`, worst paths in
-`runs/worst_paths.txt` and `runs/path_groups.txt`), own figures from `make backend_checks` on the same build, and
-bench figures from the sign-off's bench runs.
+Every figure comes from run rel-j (`runs/clean_rebuild.rst`), which built every stage with `make signoff THREADS=10`
+from an empty build folder at commit `9cd0ec5` (each stage reruns when the content of its inputs changes). Sign-off
+figures are from its `signoff run -j 10 --record` at commit `18eb293` on that build (`runs/signoff.csv`, worst paths
+in `runs/worst_paths.txt` and `runs/path_groups.txt`), own figures from the `make backend_checks` of the same run,
+and bench figures from the sign-off's bench runs. Run rel-i (`runs/tree_trim.rst`) gave the same layout and the
+same figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -68,9 +70,9 @@ Closed:
 - The outline is frozen in the flow, and the floorplan places the pins from committed pin order files
   (`flow/pin_order/`), which the hand-off goes with.
 - Setup and hold in func, shift and capture at SS and FF, at-speed capture at 1.0 GHz and 800 MHz, slew, port skew,
-  clock slew, routing, DRC, LVS and IR drop, in run rel-i.
+  clock slew, routing, DRC, LVS and IR drop, in runs rel-i and rel-j.
 - Insertion delay and skew in every domain at SS and FF: 330.6 ps (`clk_smp`) and 339.9 ps (`clk_mac`) at SS in
-  run rel-i. Each gate copy drives its registers directly, and the tree builder's balancing buffers are trimmed
+  runs rel-i and rel-j. Each gate copy drives its registers directly, and the tree builder's balancing buffers are trimmed
   against the deepest unpadded branch (`runs/tree_trim.rst`).
 - The back-end flow runs through every stage in `make`, with gate copies balanced as sinks of the tree and then
   driving their registers directly, the balancing buffers trimmed, the controllers' gates fed from their port
@@ -89,7 +91,7 @@ Open (the mutant draw stands in `signoff/pending` with its figure, and the other
 - DRC runs on 100 of the die's 496 windows, as sign-off draws them. In run rel-f one V1.S.2 marker came from a
   router via on a clock gate's pin finger 20.6 nm from the cell's own V1 cut, a rule that the tech LEF does not give
   the router. A scan of rel-h's routed DEF found no such pair, and rel-i's DEF was not scanned. Sign-off found no
-  marker in rel-i's windows, but the flow has no step that would prevent one.
+  marker in the windows of rel-i or rel-j (the same layout), but the flow has no step that would prevent one.
 
 ## Run history
 
@@ -100,6 +102,7 @@ Open (the mutant draw stands in `signoff/pending` with its figure, and the other
 | rel-f | `8caf596` | gate copies in the flow, mux select delay, constraints read with the test pins free | 23 passed; 3 clock slew pins at TT, one V1.S.2 marker (`runs/port_reference.rst`) |
 | rel-h | `2abe01f`, sign-off `65ed8df` | registers off trunk nets, controller feed | SIGNOFF OPEN, 28 passed; insertion and mutants open (`runs/controller_feed.rst`) |
 | rel-i | `3d10ff6`, sign-off `829cee3` | gate copies without trees, balancing buffers trimmed | SIGNOFF OPEN, 28 passed; every own check passes; mutants open (`runs/tree_trim.rst`) |
+| rel-j | `9cd0ec5`, sign-off `18eb293` | every stage from an empty build folder; views named by the DEF digest | same layout as rel-i to the byte; SIGNOFF OPEN, 28 passed; every own check passes; mutants open (`runs/clean_rebuild.rst`) |
 
 `runs/runs.csv` lists every run by stage.
 
