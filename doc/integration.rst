@@ -393,4 +393,4 @@ layout until they are closed.
      - where recorded
    * - mutants over all modules
      - 25 of 30 caught against 26; a fault of the sign-off command on a block of this size, with ``make mutant_traces`` standing in (no survivor changes a defined port value)
-     - Verification in :doc:`specification`, and the sign-off of run rel-i
+     - Verification in :doc:`specification`, and the sign-offs of runs rel-i and rel-j
