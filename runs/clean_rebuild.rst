@@ -104,3 +104,6 @@ scanned for the V1 corner pair of run rel-f, and DRC judged sign-off's 100 of
    * - own checks
      - 6 of 6 pass
      - 7 of 7 pass
+
+``.ci/run`` on a clean clone of commit ``0c70258`` with an empty home folder
+gave 4 passed, 0 failed in about 910 s.
