@@ -89,7 +89,9 @@ set_false_path -hold -from $reset_pins
 # Crossings
 # Only one controller pulses in a capture, so nothing launched in one domain
 # is captured in another. Crossings stay outside at-speed capture and keep
-# the functional bound of one clk_smp period with no hold check.
+# the functional bound of one clk_smp period with no hold check. There is no
+# path from clk_mac to the ring domain here, because test_mode selects the
+# pin in lambda_reset_sync.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_mac]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_smp]

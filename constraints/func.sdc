@@ -75,10 +75,13 @@ set_false_path -hold -from $reset_pins
 # Crossings
 # Every crossing is a synchronizer, a Gray pointer or held data qualified by
 # a synchronized toggle, so each direction gets a bound of one clk_smp period
-# and no hold check.
+# and no hold check. The only path from clk_mac to clk_ring is the crossing
+# reset request of lambda_reset_sync into the ring side's synchronizer.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_mac]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_smp]
 set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_smp]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_mac]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_ring]

@@ -9,6 +9,7 @@ module burst_framer (
   input  logic        grant_valid,
   input  logic [7:0]  grant_onu,
   input  logic [15:0] grant_start,
+  input  logic        grant_waited,
   output logic        grant_pop,
   output logic        status_push,
   output logic [2:0]  status_code,
@@ -50,6 +51,7 @@ module burst_framer (
   logic               late;
   logic               overlap;
   logic               accept;
+  logic               waited;
   logic               descriptor_clock;
   logic               spacing_clock;
 
@@ -77,13 +79,14 @@ module burst_framer (
   always_ff @(posedge descriptor_clock) begin
     burst_onu   <= grant_onu;
     burst_start <= grant_start;
+    waited      <= grant_waited;
   end
 
   // Judge the grant
   // The check runs one cycle after the pop, so the lead adds that cycle back.
   assign lead         = burst_start - smp_time + 16'd1;
   assign spacing_left = burst_start - spacing_end;
-  assign late         = lead < LEAD_MINIMUM;
+  assign late         = lead < LEAD_MINIMUM || waited;
   assign overlap      = recent && spacing_left < 16'sd0;
   assign accept       = state == CHECK && !late && !overlap;
 

@@ -14,10 +14,11 @@ module grant_unit (
   output logic        mac_grant_ready,
   input  logic [7:0]  mac_grant_onu,
   input  logic [15:0] mac_grant_start,
+  input  logic [15:0] mac_time,
 
   input  logic        fifo_full,
   output logic        fifo_push,
-  output logic [23:0] fifo_data,
+  output logic [24:0] fifo_data,
 
   input  logic        report_taken,
   output logic        head_valid,
@@ -49,8 +50,31 @@ module grant_unit (
                         && outstanding != 4'(LIMIT) && !fifo_full;
   assign accept = mac_grant_valid && mac_grant_ready;
 
+  // Mark a descriptor that waits past its start
+  // A start that lies more than 2^15 cycles behind the count reads as a far
+  // start at the framer, so the wait is watched every cycle and the mark goes
+  // with the descriptor. A start counts as passed from 7 cycles ahead of
+  // mac_time to 2^14 behind it only, because mac_time trails the count and a
+  // legal far start can lie just over 2^15 ahead of mac_time.
+  logic signed [15:0] lead;
+  logic               passed;
+  logic               watching;
+  logic               waited;
+
+  assign lead     = mac_grant_start - mac_time;
+  assign passed   = lead < 16'sd8 && lead >= -16'sd16384;
+  assign watching = open && link_ready && !link_request;
+
+  always_ff @(posedge clock) begin
+    if (mac_reset || !watching || !mac_grant_valid || accept) begin
+      waited <= 1'b0;
+    end else if (passed) begin
+      waited <= 1'b1;
+    end
+  end
+
   assign fifo_push = accept;
-  assign fifo_data = {mac_grant_start, mac_grant_onu};
+  assign fifo_data = {waited, mac_grant_start, mac_grant_onu};
 
   // Count grants not yet reported
   always_ff @(posedge clock) begin

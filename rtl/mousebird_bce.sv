@@ -75,6 +75,7 @@ module mousebird_bce #(
   logic                grant_valid;
   logic [7:0]          grant_onu;
   logic [15:0]         grant_start;
+  logic                grant_waited;
   logic                grant_pop;
   logic                status_push;
   logic [2:0]          status_code;
@@ -108,7 +109,7 @@ module mousebird_bce #(
   logic                status_fifo_full;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                grant_fifo_push;
-  logic [23:0]         grant_fifo_data;
+  logic [24:0]         grant_fifo_data;
   logic                status_valid;
   logic [2:0]          status_seen;
   logic                status_pop;
@@ -246,6 +247,7 @@ module mousebird_bce #(
     .grant_valid  (grant_valid),
     .grant_onu    (grant_onu),
     .grant_start  (grant_start),
+    .grant_waited (grant_waited),
     .grant_pop    (grant_pop),
     .status_push  (status_push),
     .status_code  (status_code),
@@ -336,7 +338,7 @@ module mousebird_bce #(
   );
 
   // Crossings between clk_smp and clk_mac
-  async_fifo #(.DEPTH(4), .WIDTH(24)) grant_fifo (
+  async_fifo #(.DEPTH(4), .WIDTH(25)) grant_fifo (
     .scan_en      (scan_en),
     .write_clock  (mac_clock),
     .write_reset  (mac_link_reset),
@@ -348,7 +350,7 @@ module mousebird_bce #(
     .read_reset   (smp_link_reset),
     .read_mask    (smp_link_request),
     .read_valid   (grant_valid),
-    .read_data    ({grant_start, grant_onu}),
+    .read_data    ({grant_waited, grant_start, grant_onu}),
     .read_pop     (grant_pop)
   );
 
@@ -397,6 +399,7 @@ module mousebird_bce #(
     .mac_grant_ready (mac_grant_ready),
     .mac_grant_onu   (mac_grant_onu),
     .mac_grant_start (mac_grant_start),
+    .mac_time        (mac_time),
     .fifo_full       (grant_fifo_full),
     .fifo_push       (grant_fifo_push),
     .fifo_data       (grant_fifo_data),

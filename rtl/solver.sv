@@ -741,14 +741,28 @@ module solver #(
   assign tap_set[511:496] = header;
   assign edge_peak        = header[15:12] == 4'd0 || header[15:12] == 4'(LAGS - 1);
 
-  // Announce the tap set and report
+  // End the solve
+  // link_reset can rise on the edge after LAST_TAP, so the end is taken only
+  // when link_reset is low in the following cycle. The record write, the
+  // report and the tap toggle all follow that one decision.
+  logic solve_end;
+
+  always_ff @(posedge clock) begin
+    if (control_reset) begin
+      solve_end <= 1'b0;
+    end else begin
+      solve_end <= busy && step == LAST_TAP;
+    end
+  end
+
+  assign solve_done = solve_end & ~link_reset;
+
+  // Announce the tap set
   always_ff @(posedge clock) begin
     if (control_reset) begin
       tap_toggle <= 1'b0;
-      solve_done <= 1'b0;
     end else begin
-      tap_toggle <= tap_toggle ^ (busy && step == LAST_TAP);
-      solve_done <= busy && step == LAST_TAP;
+      tap_toggle <= tap_toggle ^ solve_done;
     end
   end
 
