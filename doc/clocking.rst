@@ -117,6 +117,7 @@ The tester must follow these rules:
 * ``test_mode`` and ``test_occ_select`` are static within a test, and
   ``clk_smp`` and ``clk_mac`` run at their functional periods throughout test
   mode.
+* ``test_mode`` changes only while ``scan_en`` and ``scan_clk`` are low.
 * ``scan_clk`` is low whenever ``scan_en`` changes. It stays low from the fall
   of the last shift pulse until ``scan_en`` rises again.
 * ``scan_en`` stays low for at least 10 ns in capture, and the first shift edge
@@ -523,7 +524,7 @@ After the pins rise, ``mac_grant_ready`` stays low until ``mac_reset`` and
 ``report_unit`` has issued every aborted report and, after ``rst_mac_n``, the
 history sweep of 256 ``clk_mac`` cycles has ended. Without the sweep this takes
 at most about 12 ns. ``ring_update`` is taken again once the ring side has seen
-``clk_mac`` out of reset, at most about 6 ``clk_ring`` cycles after the pins
+``clk_mac`` out of reset, at most 6 ``clk_ring`` cycles after the pins
 rise.
 
 Crossings
@@ -547,7 +548,7 @@ stage adds one edge.
      - worst
    * - grant descriptors
      - mac, smp
-     - ``grant_fifo``, 4 entries of 24 bits, Gray pointers, output register
+     - ``grant_fifo``, 4 entries of 25 bits (start, ONU and the waited mark), Gray pointers, output register
      - write pointer synchronizers
      - ``grant_valid`` after 3 ``clk_smp`` edges
      - 4 ns

@@ -230,13 +230,13 @@ do during and after each reset is given in :doc:`interface`.
      - The first west beat kept is the one in the fifth ``clk_smp`` cycle (sixth when the synchronizer's first stage resolves late), and ``east_valid`` stays low for the first 96 cycles. ``mac_grant_ready`` rises after at most about 12 ns and the aborted reports.
    * - ``rst_mac_n``
      - 60 ns (six ``clk_ring`` cycles)
-     - ``mac_grant_ready`` rises about 263 ``clk_mac`` cycles after release, when the history sweep has ended. The solver's table copy is back at ``0x0100``, so you must pulse ``ring_update`` again.
+     - ``mac_grant_ready`` rises on the 261st ``clk_mac`` edge after the pin rises (the 262nd when the synchronizer's first stage resolves late), when the history sweep has ended. The solver's table copy is back at ``0x0100``, so you must pulse ``ring_update`` again.
    * - ``rst_ring_n``
      - 60 ns
      - The chain is back at ``0x0100`` in every entry, and the solver's copy keeps its table.
 
 After a release of ``rst_ring_n`` or ``rst_mac_n``, ``ring_update`` is ignored
-for at most about 6 ``clk_ring`` cycles, until the ring side has seen
+for at most 6 ``clk_ring`` cycles, until the ring side has seen
 ``clk_mac`` out of reset. A grant offered in the first cycle after a reset
 waits at the port until ``mac_grant_ready`` rises, so give it a start far
 enough ahead to pass the late check after that wait.
@@ -292,6 +292,7 @@ are derived in the clock controller section of :doc:`clocking`:
 
 * ``clk_smp`` and ``clk_mac`` run at their functional periods throughout test
   mode.
+* ``test_mode`` changes only while ``scan_en`` and ``scan_clk`` are low.
 * ``scan_clk`` is low whenever ``scan_en`` changes, and stays low from the fall
   of the last shift pulse until ``scan_en`` rises again.
 * ``scan_en`` stays low for at least 10 ns in capture, and the first shift edge

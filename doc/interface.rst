@@ -254,8 +254,12 @@ Grants
 The MAC offers one descriptor (ONU ID and start ``S``) on
 ``mac_grant_valid`` and the block takes it on the ``clk_mac`` edge at which
 ``mac_grant_valid`` and ``mac_grant_ready`` are both high. Keep the descriptor
-stable while ``mac_grant_valid`` is high and not yet taken. Bursts are framed
-in grant order, so the starts must increase in grant order.
+stable while ``mac_grant_valid`` is high and not yet taken. While
+``mac_grant_ready`` is low in a reset you may withdraw or change an offered
+grant. A grant still offered when it rises is framed against the count that
+restarted at 0. After a reset, take starts from ``mac_time`` only once
+``mac_grant_ready`` has risen. Bursts are framed in grant order, so the starts
+must increase in grant order.
 
 The framer compares counts as signed 16-bit differences, so every start must
 lie less than 2^15 cycles after the count at which the grant is popped. Read
@@ -275,7 +279,7 @@ section of :doc:`frontend`.
      - status
      - ``east_start``
      - tap set
-   * - ``S`` minus the count is below 8
+   * - ``S`` minus the count is below 8, or the grant waited at the port past ``S - 8``
      - late
      - no
      - no
@@ -323,11 +327,12 @@ and zero in every other field. ``mac_report_data`` has no defined value while
 
 A grant is outstanding from the edge that takes it until the edge that takes
 its report. At most 8 grants are outstanding. ``mac_grant_ready`` is low while
-8 are outstanding or the grant FIFO of 4 is full, during any reset, while
-aborted reports are being issued, and until the history sweep after
-``rst_mac_n`` has ended. It rises in the cycle after the report handshake that
-frees a place. The report FIFO holds 8 entries, so a report is never dropped,
-however long ``mac_report_ready`` stays low.
+8 are outstanding or the grant FIFO of 4 is full, during ``rst_smp_n`` or
+``rst_mac_n``, while aborted reports are being issued, and until the history
+sweep after ``rst_mac_n`` has ended. It is high whenever none of these holds.
+It rises in the cycle after the report handshake that frees a place. The report
+FIFO holds 8 entries, so a report is never dropped, however long
+``mac_report_ready`` stays low.
 
 Regularization ring
 ~~~~~~~~~~~~~~~~~~~
@@ -369,7 +374,7 @@ State visible at the ports
      - ``clk_mac``
      - the port itself
      - ``rst_smp_n`` or ``rst_mac_n``
-     - 0 until the ``clk_mac`` side of the crossing is released
+     - 0 until the ``clk_mac`` side of the crossing is released. It counts again from the fifth ``clk_mac`` edge after the later of ``rst_smp_n`` and ``rst_mac_n`` rises (the sixth when a synchronizer resolves late).
    * - regularization chain (256 bits)
      - ``clk_ring``
      - ``ring_out``
@@ -438,7 +443,11 @@ While ``mac_report_ready`` is low, reports collect in the report FIFO. Taps
 still go east and the history is still written, since the outstanding limit
 keeps a free FIFO entry for every burst in flight. When 8 grants are
 outstanding, ``mac_grant_ready`` falls and new grants wait at the port. A grant
-that waits past its start minus 8 cycles is reported late once it is taken.
+that waits past its start minus 8 cycles is reported late once it is taken,
+however long it waits. The port compares the offered start with ``mac_time``
+in every cycle in which no reset, sweep or abort holds ``mac_grant_ready`` low,
+and marks the grant once the start lies from 7 cycles ahead of ``mac_time`` to
+2^14 behind it.
 
 Late and overlapping grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -458,7 +467,7 @@ reads its lambda once, in its third ``clk_mac`` cycle. A burst therefore uses ei
 old table or the new one, never a mix. Every burst whose last preamble beat
 (``S + 31``) enters the west pins after the ``clk_ring`` edge that takes
 ``ring_update`` uses the new table. For a burst whose last beat entered up to
-about 15 ns earlier, which table it uses is free.
+15 ns earlier, which table it uses is free.
 
 Resets during transfers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -473,7 +482,7 @@ Resets during transfers
      - ``east_valid``, ``east_start`` and ``east_tap_valid`` are low. A tap set in flight stops without ``east_tap_last``, and its remaining beats are never sent. The stream restarts with the first beat after release, so ``east_valid`` stays low for the first 96 cycles.
      - ``mac_grant_ready`` is low and ``mac_time`` reads 0. Reports already in the FIFO stay, and every other outstanding grant gets an aborted report, in grant order. A burst keeps its done report if its solve had ended and its done status had reached ``clk_mac``, which is always the case for a solve that ends in normal traffic. Such a report can belong to a tap set that was cut short at the east port.
    * - ``rst_mac_n`` alone
-     - The stream goes on unchanged, and starts already in the delay line still leave east. A tap set in flight leaves whole, and no tap set follows for the bursts whose solve had not ended.
+     - The stream goes on unchanged. ``east_start`` still leaves for every accepted burst whose cycle ``S + 1`` comes before ``rst_mac_n`` falls, never for one whose ``S + 1`` comes 9 or more ``clk_smp`` cycles after it, and either in between. A tap set in flight leaves whole, and no tap set follows for the bursts whose solve had not ended.
      - ``mac_grant_ready`` and ``mac_report_valid`` are low and ``mac_time`` reads 0. Every outstanding grant and every queued report is discarded, every history record becomes invalid, and the table copy returns to ``0x0100``. ``ring_update`` is ignored until the ring side is released.
    * - ``rst_ring_n`` alone
      - no change
@@ -482,10 +491,16 @@ Resets during transfers
      - as for ``rst_smp_n`` alone
      - as for ``rst_mac_n`` alone
 
+Each port shows these values from the third edge of its clock after the pin
+falls (the fourth when a synchronizer resolves late). ``mac_grant_ready``
+falls one edge sooner. A grant or report handshaken after ``rst_mac_n`` falls
+is discarded with the rest, and the MAC must not use it.
+
 Each reset must stay low for at least its minimum length, given in
 :doc:`clocking`, which also gives the recovery time after ``rst_smp_n`` alone,
-until ``mac_grant_ready`` rises. After ``rst_mac_n`` it rises about 263
-``clk_mac`` cycles after release, when the history sweep has ended.
+until ``mac_grant_ready`` rises. After ``rst_mac_n`` it rises on the 261st
+``clk_mac`` edge after the pin rises (the 262nd when the first stage of the
+reset synchronizer resolves late), when the history sweep has ended.
 
 First cycle after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~

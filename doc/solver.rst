@@ -291,15 +291,15 @@ the product stage in ``s + 1``, so the operand registers never wait for it.
    * - ``L + 19`` to ``L + 23``
      - final taps ``k = 0..4`` issued, ``wa`` or ``wφ`` taken one cycle later
    * - ``L + 25``
-     - last taps written, ``tap_toggle`` flips at the end of the cycle
+     - last taps written
    * - ``L + 26``
-     - ``solve_done``, record write-back
+     - ``solve_done`` and the record write-back if ``link_reset`` is low, and ``tap_toggle`` flips at the end of the cycle
 
 The last read of ``result_hold`` is taken at the end of cycle ``L + 7``, which
 is at most 24 cycles after ``result_event`` for every lag count up to 16. The
 solver is busy for ``L + 27`` cycles, 35 at ``L = 8`` and 43 at ``L = 16``,
 against one burst every 51.2 ``clk_mac`` cycles. ``tap_set`` changes no earlier
-than cycle ``L + 16`` of the next solve, at least 26 cycles after the last
+than cycle ``L + 16`` of the next solve, at least 25 cycles after the last
 toggle, while ``tap_output`` takes it within 5 ``clk_smp`` cycles of the toggle.
 
 Tap deadline
@@ -323,10 +323,10 @@ beat at the east pins. One ``clk_mac`` cycle is 1.25 ``clk_smp`` cycles.
      - 5
      - 5
      - 5
-   * - solver, ``result_event`` to ``tap_toggle`` (``L + 26`` mac)
-     - 42.5
-     - 47.5
-     - 52.5
+   * - solver, ``result_event`` to ``tap_toggle`` (``L + 27`` mac)
+     - 43.75
+     - 48.75
+     - 53.75
    * - tap toggle synchronizer into ``clk_smp``, worst phase
      - 4
      - 4
@@ -336,20 +336,20 @@ beat at the east pins. One ``clk_mac`` cycle is 1.25 ``clk_smp`` cycles.
      - 5
      - 5
    * - total, against 80
-     - 63.5
-     - 68.5
-     - 73.5
+     - 64.75
+     - 69.75
+     - 74.75
    * - margin
-     - 16.5
-     - 11.5
-     - 6.5
+     - 15.25
+     - 10.25
+     - 5.25
 
-The margin of 10 cycles holds up to ``L = 12``. At ``L = 14`` it is 9 cycles
-and at ``L = 16`` it is 6.5 cycles.
+The margin of 10 cycles holds up to ``L = 12``. At ``L = 14`` it is 7.75 cycles
+and at ``L = 16`` it is 5.25 cycles.
 
 Inside the solver the steps are: lag scan and metric pipeline ``L + 3``, offset
 angle 6, new main taps and reference 4, phase angle with its load 7, final
-products and taps 6.
+products and taps 6, and the end of the solve 1.
 
 History
 -------
@@ -373,7 +373,10 @@ Resets and cancel
 
 ``link_reset`` (``mac_link_reset``) cancels a running solve: the solver returns
 to idle, ``tap_toggle`` returns to 0, and no tap set, record or report is
-written. ``solve_cancelled`` pulses once in the next cycle when a solve was
+written. The end of a solve is decided in cycle ``L + 26`` alone.
+``solve_done`` is high there only while ``link_reset`` is low, and the record
+write, the report unit's result and the tap toggle all follow it, so a burst
+either ends with all three or is cancelled with none. ``solve_cancelled`` pulses once in the next cycle when a solve was
 running, and it is cleared only by ``reset`` (``mac_reset``), so that
 ``report_unit`` sees it when ``rst_smp_n`` alone was asserted. Data registers are
 not reset.
@@ -447,7 +450,7 @@ Ports
    * - ``solve_done``
      - out
      - 1
-     - one-cycle pulse with ``solve_report``
+     - one-cycle pulse in cycle ``L + 26`` while ``link_reset`` is low, with ``solve_report``
    * - ``solve_report``
      - out
      - 64

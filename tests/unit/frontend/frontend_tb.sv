@@ -72,6 +72,7 @@ module frontend_tb #(
     .grant_valid  (grant_valid),
     .grant_onu    (grant_onu),
     .grant_start  (grant_start),
+    .grant_waited (1'b0),
     .grant_pop    (grant_pop),
     .status_push  (status_push),
     .status_code  (status_code),

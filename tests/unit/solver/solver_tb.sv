@@ -9,7 +9,7 @@ module solver_tb;
   localparam int CASE_LINES = 23;
   localparam int MAX_CASES = 200;
   localparam int READ_LIMIT = 24;
-  localparam int LATENCY = LAGS + 26;
+  localparam int LATENCY = LAGS + 27;
   localparam realtime PERIOD = 1.25;
 
   logic         clock = 1'b0;
@@ -48,6 +48,13 @@ module solver_tb;
     if (solve_cancelled) begin
       cancel_pulses++;
     end
+  end
+
+  // Keep solve_done as it was before each edge
+  logic done_before_edge = 1'b0;
+
+  always @(posedge clock) begin
+    done_before_edge <= solve_done;
   end
 
   solver #(.LAGS(LAGS)) dut (
@@ -201,9 +208,9 @@ module solver_tb;
       end
       #0.1;
       check("tap set", index, tap_set, cases[base + 19]);
-      if (!solve_done) begin
+      if (!done_before_edge) begin
         errors++;
-        $display("case %0d: no solve_done", index);
+        $display("case %0d: no solve_done before the toggle", index);
       end
       check("report", index, 512'(solve_report), cases[base + 21]);
       repeat (3) @(posedge clock);
