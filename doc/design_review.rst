@@ -6,8 +6,9 @@ work started, by working concrete cases through it and recomputing its
 budgets. Each row gives a fault that was shown with a failing case, its
 severity, the fix now in the design or the reason for none, and the test or
 run that covers it. Rows R1 to R14 come from the first review of the plan,
-rows S1 to S6 from the second review of the fixed plan, and rows N1 onward
-were found while the specification was written. Testbench runs are named by
+rows S1 to S6 from the second review of the fixed plan, rows N1 to N7 were
+found while the specification was written, and rows N8 to N10 in the laid-out
+design. Testbench runs are named by
 their ``+test`` argument. A run marked as planned has not been made yet. The
 bench runs that cover rows R1 to R8 and S1 to S6 all passed in the sign-off
 run of full-4 and in the release run on run rel-b.
@@ -147,7 +148,7 @@ run of full-4 and in the release run on run rel-b.
      - After more than 2^15 idle cycles, a new start looked earlier than the last accepted one in a signed comparison and would have been dropped as overlapping.
      - serious
      - The framer checks overlap only until the count reaches the last accepted start plus 64.
-     - no bench run yet, since it needs an idle gap of more than 2^15 cycles
+     - ``test=grant_wait``, whose grants behind the held one come about 35,000 cycles after the last accepted start and must be done
    * - N2
      - An accepted burst marks ``east_start`` before it is known to be complete
      - A burst whose ``smp_valid`` drops in beat ``S + 20`` leaves a start at the east pins with no tap set.
@@ -174,13 +175,31 @@ run of full-4 and in the release run on run rel-b.
      - first synthesis record in the run records, at 8, 10 and 12 lags
    * - N6
      - The tap deadline keeps 10 cycles of margin only up to 12 lags
-     - At 16 lags the solve takes ``LAGS + 26`` = 42 ``clk_mac`` cycles to its tap toggle, and the budget comes to 73.5 of 80 cycles, a margin of 6.5 against the 10 required. At 14 lags the margin is 9.
+     - At 16 lags the solve takes ``LAGS + 27`` = 43 ``clk_mac`` cycles to its tap toggle, and the budget comes to 74.75 of 80 cycles, a margin of 5.25 against the 10 required. At 14 lags the margin is 7.75.
      - minor at the chosen 10 lags
-     - ``LAGS`` is 10, where the budget gives 14 cycles of margin. A lag count above 12 needs a shorter solve before it is taken.
-     - ``test=workload`` figure ``bench_max_tap_latency_cycles`` at 10 lags, 59 against the limit of 80; no run at other lag counts
+     - ``LAGS`` is 10, where the budget gives 12.75 cycles of margin. A lag count above 12 needs a shorter solve before it is taken.
+     - ``test=workload`` figure ``bench_max_tap_latency_cycles`` at 10 lags, 60 against the limit of 80; no run at other lag counts
    * - N7
      - The interface let a west beat pass in the first cycle after ``rst_smp_n`` rose, while the logic behind the port was still in reset
      - ``rst_smp_n`` rises and valid beats follow at once. The beats of cycles 2 to 4 after the rise leave east with ``east_valid`` low, because the input register is cleared until the reset synchronizer releases on the fourth edge.
      - minor
      - The interface now states that the west port stays in reset until that release and drops the beats of the first four cycles (five when the synchronizer resolves late), as the requirements demand of a port whose logic is in reset. The design is unchanged.
      - ``test=after_reset``, which drives valid beats from the first cycle after the rise and expects the first kept beat in cycle 5
+   * - N8
+     - ``rst_smp_n`` in the last cycle of a solve split the burst's outcome
+     - ``rst_smp_n`` falls so that ``mac_link_reset`` rises on the ``clk_mac`` edge that ends a solve. The burst is reported aborted while its history record is written, so the ONU's next burst blends with a record that the interface says stays as it was.
+     - serious
+     - The solver decides the end of a solve in one cycle, from ``solve_done`` taken only while ``mac_link_reset`` is low, and the record write, the report and the tap toggle all follow that signal. The tap toggle comes one ``clk_mac`` cycle later than before.
+     - ``test=solve_end_reset``, which sweeps the fall of ``rst_smp_n`` across the end of a solve and requires a done report with the record written or an aborted report with the record unchanged
+   * - N9
+     - A grant that waited at the port more than 2^15 cycles past its start was framed 2^16 cycles later
+     - With ``mac_report_ready`` low and 8 grants outstanding, a ninth grant with a start 300 cycles ahead waits until 34,771 cycles past its start. The framer's signed 16-bit lead then reads +30,765, and a burst that does not exist is framed, sent east, written to the history and reported done.
+     - serious
+     - The grant unit compares the offered start with ``mac_time`` in every cycle in which the port is open and marks the grant once its start has passed. The mark travels with the descriptor, and the framer reports a marked grant late. Starts that have not passed, far ones included, are framed as before.
+     - ``test=grant_wait``
+   * - N10
+     - The ``clk_mac`` to ``clk_ring`` crossing had no crossing bound in func mode
+     - The crossing reset request of ``lambda_reset_sync`` into the ring side's synchronizer was timed as a synchronous path with both clocks aligned at a common edge, a window of about 1.25 ns, and with a hold check that has no meaning between asynchronous clocks.
+     - minor
+     - ``constraints/func.sdc`` bounds the direction with ``set_max_delay -ignore_clock_latency 1000`` and ``set_false_path -hold`` like every other crossing. Capture has no such path, because ``test_mode`` selects the pin, and in shift every register runs on ``scan_clk``.
+     - sign-off of run rel-k: its crossings and exceptions checks and the func timing reports

@@ -126,6 +126,10 @@ module mousebird_bce_tb;
     bit          timed;
     longint      taken_cycle;
     string       label;
+    bit          reported;
+    logic [63:0] seen_report;
+    bit          paired;
+    logic [511:0] seen_taps;
 
     function new();
       number        = 0;
@@ -143,6 +147,10 @@ module mousebird_bce_tb;
       timed         = 1'b0;
       taken_cycle   = 0;
       label         = "";
+      reported      = 1'b0;
+      seen_report   = 64'd0;
+      paired        = 1'b0;
+      seen_taps     = 512'd0;
     endfunction
   endclass
 
@@ -717,6 +725,23 @@ module mousebird_bce_tb;
     end
   endtask
 
+  // Log east starts and finished tap sets at the pins
+  // These follow the port alone, whatever the scoreboard makes of a reset.
+  bit east_start_at [longint];
+  int tap_ends [256];
+
+  always @(negedge clk_smp) begin
+    if (clocks_go && !finished) begin
+      if (east_start === 1'b1) begin
+        east_start_at[smp_cycle()] = 1'b1;
+      end
+      // Beat 3 carries the ONU in bits 119:112
+      if (east_tap_valid === 1'b1 && east_tap_last === 1'b1) begin
+        tap_ends[east_tap_data[119:112]]++;
+      end
+    end
+  end
+
   // MAC port (clk_mac)
 
   bit          grant_valid_before;
@@ -932,6 +957,8 @@ module mousebird_bce_tb;
       return;
     end
     grant  = outstanding.pop_front();
+    grant.reported    = 1'b1;
+    grant.seen_report = data;
     status = int'(data[10:8]);
     status_counts[status]++;
 
@@ -1076,6 +1103,8 @@ module mousebird_bce_tb;
 
   task automatic check_tap_set(Grant grant, TapSet set);
     int latency;
+    grant.paired    = 1'b1;
+    grant.seen_taps = set.data;
     if (set.data[503:496] !== grant.onu) begin
       fail($sformatf("tap set %0d carries ONU %0d, the done report ONU %0d", tap_sets_taken, set.data[503:496],
                      grant.onu));
@@ -1477,6 +1506,7 @@ module mousebird_bce_tb;
     foreach (east_valid_seen[i]) east_valid_seen[i] = 1'b0;
     foreach (onu_changed[i]) onu_changed[i] = 1'b0;
     foreach (onu_reserved[i]) onu_reserved[i] = 1'b0;
+    foreach (tap_ends[i]) tap_ends[i] = 0;
     last_accepted_cycle = 0;
 
     // Pins before the clocks start
@@ -1551,26 +1581,33 @@ module mousebird_bce_tb;
     return second[63 - (n - 64)] ? 1 : -1;
   endfunction
 
-  // Build beats S-1 .. S+32 of a preamble at a lag, with one invalid beat if gap >= 0
+  // Build beat b of a preamble at a lag, where beat 0 is S - 1, invalid if b equals gap
+  function automatic logic [515:0] preamble_beat(int b, int amplitude, int lag, int gap);
+    logic [515:0] beat;
+    beat = {3'b000, gap != b, 512'd0};
+    for (int pol = 0; pol < polarizations; pol++) begin
+      for (int k = 0; k < samples_per_beat; k++) begin
+        int position;
+        int value_i;
+        int value_q;
+        position = 16 * (b - 1) + k - lag;
+        value_i  = random_below(5) - 2;
+        value_q  = random_below(5) - 2;
+        if (position >= 0 && position < 512 && position % 2 == 0) begin
+          value_i += amplitude * symbol(pol == 1, (position / 2) % 128);
+        end
+        beat[256*pol + 16*k +: 8]     = 8'(value_i);
+        beat[256*pol + 16*k + 8 +: 8] = 8'(value_q);
+      end
+    end
+    return beat;
+  endfunction
+
+  // Queue beats S-1 .. S+32 of a preamble at a lag, with one invalid beat if gap >= 0
   task automatic queue_beats(longint start_count, int amplitude, int lag, int gap);
     for (int b = 0; b < beats_per_grant; b++) begin
       logic [515:0] beat;
-      beat = {3'b000, gap != b, 512'd0};
-      for (int pol = 0; pol < polarizations; pol++) begin
-        for (int k = 0; k < samples_per_beat; k++) begin
-          int position;
-          int value_i;
-          int value_q;
-          position = 16 * (b - 1) + k - lag;
-          value_i  = random_below(5) - 2;
-          value_q  = random_below(5) - 2;
-          if (position >= 0 && position < 512 && position % 2 == 0) begin
-            value_i += amplitude * symbol(pol == 1, (position / 2) % 128);
-          end
-          beat[256*pol + 16*k +: 8]     = 8'(value_i);
-          beat[256*pol + 16*k + 8 +: 8] = 8'(value_q);
-        end
-      end
+      beat = preamble_beat(b, amplitude, lag, gap);
       if (!west_beats.exists(start_count - 1 + b)) begin
         west_beats[start_count - 1 + b] = beat;
       end
@@ -1771,6 +1808,8 @@ module mousebird_bce_tb;
       "reset_transfer": run_reset_transfer();
       "reset_edge":     run_reset_edge();
       "after_reset":    run_after_reset();
+      "solve_end_reset": run_solve_end_reset();
+      "grant_wait":     run_grant_wait();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -2573,6 +2612,297 @@ module mousebird_bce_tb;
     ring_shift_in(ring_default);
     ring_handover();
     copy_table = ring_default;
+  endtask
+
+  // rst_smp_n around the last cycle of a solve
+  // The pin falls at swept times after beat S + 31 of a second burst of one
+  // ONU, so that the crossing reset meets the solve's end in some step. The
+  // third burst of the ONU reads the record back, and its tap set shows
+  // whether the second burst wrote it. Every step starts from swept history
+  // and the same first burst, and the second burst keeps one clk_mac phase.
+  localparam logic [7:0] SWEEP_ONU   = 8'h5c;
+  localparam real        SWEEP_STEP  = 0.25;
+  localparam real        SWEEP_WIDTH = 16.0;
+
+  logic [515:0] sweep_beats [3][BEATS_PER_GRANT];
+
+  task automatic place_sweep_beats(int burst, longint start_count);
+    for (int b = 0; b < beats_per_grant; b++) begin
+      west_beats[start_count - 1 + b] = sweep_beats[burst][b];
+    end
+  endtask
+
+  task automatic solve_end_step(bit second, bit with_reset, real offset_ns, output Grant first, output Grant middle,
+                                output Grant last, output int tap_sets);
+    longint start_count;
+    int     ends_before;
+
+    // Clear every record
+    apply_resets(1'b0, 1'b1, 1'b0, reset_length[1], -2.0);
+    wait_grant_ready();
+    ends_before = tap_ends[SWEEP_ONU];
+
+    // First burst, and the second on a fixed clk_mac phase
+    // Five clk_smp cycles take exactly four clk_mac cycles, so cycle S + 31
+    // meets clk_mac at the same phase in every step.
+    start_count = count_now() + 60;
+    first = make_grant(SWEEP_ONU, start_count, count_now(), MASK_DONE, "first burst");
+    offers.push_back(first);
+    place_sweep_beats(0, start_count);
+    middle = null;
+    if (second) begin
+      start_count += BURST_SPACING;
+      while (cycle_of_count(start_count + 31) % 5 != 0) begin
+        start_count++;
+      end
+      middle = make_grant(SWEEP_ONU, start_count, count_now(), MASK_DONE, "second burst");
+      offers.push_back(middle);
+      place_sweep_beats(1, start_count);
+    end
+
+    // Drop rst_smp_n at the offset from the edge that begins cycle S + 31
+    if (with_reset) begin
+      while (smp_cycle() < middle.start_cycle + 31 && !finished) begin
+        @(negedge clk_smp);
+      end
+      @(posedge clk_smp);
+      #(offset_ns);
+      apply_resets(1'b1, 1'b0, 1'b0, reset_length[0], -2.0);
+      start_count = count_now() + 120;
+    end else begin
+      start_count += BURST_SPACING;
+    end
+
+    // Read the record back
+    last = make_grant(SWEEP_ONU, start_count, count_now(), MASK_DONE, "third burst");
+    offers.push_back(last);
+    place_sweep_beats(2, start_count);
+    drain(with_reset ? $sformatf("rst_smp_n %.2f ns after S + 31", offset_ns) : "no reset");
+    tap_sets = tap_ends[SWEEP_ONU] - ends_before;
+  endtask
+
+  task automatic run_solve_end_reset();
+    Grant         first;
+    Grant         middle;
+    Grant         last;
+    Grant         reference_first;
+    logic [511:0] old_taps;
+    logic [63:0]  old_report;
+    logic [511:0] new_taps;
+    logic [63:0]  new_report;
+    logic [511:0] done_taps;
+    logic [63:0]  done_report;
+    real          centre;
+    int           steps;
+    int           tap_sets;
+    int           done_steps;
+    int           aborted_steps;
+
+    // Same beats for every step
+    for (int b = 0; b < beats_per_grant; b++) begin
+      sweep_beats[0][b] = preamble_beat(b, 50, -2, -1);
+      sweep_beats[1][b] = preamble_beat(b, 90, 1, -1);
+      sweep_beats[2][b] = preamble_beat(b, 40, 0, -1);
+    end
+
+    // Third burst after the first alone, so the record as it was
+    solve_end_step(1'b0, 1'b0, 0.0, first, middle, last, tap_sets);
+    reference_first = first;
+    old_taps   = last.seen_taps;
+    old_report = last.seen_report;
+    if (!first.paired || !last.paired || last.seen_report[27] !== 1'b1) begin
+      fail("solve_end_reset: no tap set, or no valid record, after the first burst alone");
+    end
+
+    // Third burst after both, so the blended record
+    solve_end_step(1'b1, 1'b0, 0.0, first, middle, last, tap_sets);
+    new_taps    = last.seen_taps;
+    new_report  = last.seen_report;
+    done_taps   = middle.seen_taps;
+    done_report = middle.seen_report;
+    if (!last.paired || !middle.paired || !middle.reported || middle.seen_report[10:8] !== 3'(STATUS_DONE)) begin
+      fail("solve_end_reset: the second burst is not done without a reset");
+    end
+    if (first.seen_taps !== reference_first.seen_taps) begin
+      fail("solve_end_reset: the first burst gives different tap sets from the same history");
+    end
+    if (new_taps === old_taps) begin
+      fail("solve_end_reset: the third tap set does not tell the blended record from the first");
+    end
+    $display("solve_end_reset: third tap set taken from the first record and from the blended record");
+
+    // Centre the sweep where link_reset meets the solve's end
+    // The result event comes about 8 ns after cycle S + 31 begins, the solve
+    // ends LAGS + 26 clk_mac cycles later, and link_reset rises about 5 ns
+    // after the pin.
+    centre = 8.0 + 1.25 * real'(LAGS + 26) - 5.0;
+    steps  = int'(SWEEP_WIDTH / SWEEP_STEP);
+    done_steps    = 0;
+    aborted_steps = 0;
+    for (int step = 0; step <= steps && !finished; step++) begin
+      real   offset;
+      int    status;
+      string source;
+      offset = centre - SWEEP_WIDTH / 2.0 + SWEEP_STEP * real'(step);
+      solve_end_step(1'b1, 1'b1, offset, first, middle, last, tap_sets);
+      status = middle.reported ? int'(middle.seen_report[10:8]) : -1;
+      source = "neither record";
+      if (last.seen_taps === new_taps) begin
+        source = "the blended record";
+      end else if (last.seen_taps === old_taps) begin
+        source = "the first record";
+      end
+      $display("solve_end_reset: rst_smp_n %.2f ns after S + 31: status %0d, third tap set from %s, %0d tap sets of the ONU",
+               offset, status, source, tap_sets);
+      if (first.seen_taps !== reference_first.seen_taps) begin
+        fail($sformatf("solve_end_reset %.2f ns: the first burst's tap set differs from the reference", offset));
+      end
+      if (!last.paired) begin
+        fail($sformatf("solve_end_reset %.2f ns: no tap set for the third burst", offset));
+      end
+      if (status == STATUS_DONE) begin
+        done_steps++;
+        if (middle.seen_report[47:0] !== done_report[47:0]) begin
+          fail($sformatf("solve_end_reset %.2f ns: done report %016h, without the reset %016h", offset,
+                         middle.seen_report, done_report));
+        end
+        if (middle.paired && middle.seen_taps !== done_taps) begin
+          fail($sformatf("solve_end_reset %.2f ns: the second burst's tap set differs from the one without the reset",
+                         offset));
+        end
+        if (last.seen_taps !== new_taps || last.seen_report[47:0] !== new_report[47:0]) begin
+          fail($sformatf("solve_end_reset %.2f ns: the second burst is done, but the third does not read its record",
+                         offset));
+        end
+        if (tap_sets < 2 || tap_sets > 3) begin
+          fail($sformatf("solve_end_reset %.2f ns: %0d tap sets for three bursts", offset, tap_sets));
+        end
+      end else if (status == STATUS_ABORTED) begin
+        aborted_steps++;
+        if (last.seen_taps !== old_taps || last.seen_report[47:0] !== old_report[47:0]) begin
+          fail($sformatf("solve_end_reset %.2f ns: the second burst is aborted, but its record was written", offset));
+        end
+        if (tap_sets != 2) begin
+          fail($sformatf("solve_end_reset %.2f ns: %0d tap sets, so one left for the aborted burst", offset, tap_sets));
+        end
+      end else begin
+        fail($sformatf("solve_end_reset %.2f ns: second burst status %0d, expected done or aborted", offset, status));
+      end
+      if (last.seen_report[27] !== 1'b1) begin
+        fail($sformatf("solve_end_reset %.2f ns: the third report shows no valid record", offset));
+      end
+    end
+    $display("solve_end_reset: %0d steps, %0d done with the record written, %0d aborted with the record as it was",
+             steps + 1, done_steps, aborted_steps);
+    if (done_steps == 0 || aborted_steps == 0) begin
+      fail("solve_end_reset: the sweep does not reach both outcomes");
+    end
+  endtask
+
+  // A grant that waits at the port past its start
+  // The port is held shut by eight outstanding grants with their reports
+  // held, while a ninth grant waits until its start lies more than 2^15
+  // cycles behind the count. It must be reported late, and the grants behind
+  // it framed as usual. A start 2^15 + 1 ahead of the count at the offer is
+  // legal, because the pop comes at least two cycles after the offer.
+  localparam int       WAIT_PAST_START = 34771;
+  localparam bit [7:0] WAIT_ONU        = 8'd30;
+
+  task automatic run_grant_wait();
+    longint start_count;
+    longint offer_count;
+    longint behind;
+    Grant   far;
+    Grant   waiting;
+    Grant   probe;
+    Grant   later [3];
+    int     errors_before;
+
+    // Far start
+    offer_count = count_now() + 10;
+    far = make_grant(8'd20, offer_count + 32769, offer_count, MASK_DONE, "far start");
+    offers.push_back(far);
+    queue_beats(offer_count + 32769, 60, 0, -1);
+    while (far.taken_cycle == 0 && !finished) begin
+      @(negedge clk_mac);
+    end
+    $display("grant_wait: far start taken %0d cycles ahead of the count", far.start_cycle - far.taken_cycle);
+    drain("far start");
+    if (!far.reported || far.seen_report[10:8] !== 3'(STATUS_DONE) || !far.paired) begin
+      fail("grant_wait: the far start is not framed and done with a tap set");
+    end
+
+    // Fill the outstanding limit with reports held
+    force_ready_low = 1'b1;
+    start_count = count_now() + 80;
+    for (int i = 0; i < OUTSTANDING_LIMIT; i++) begin
+      queue_burst(8'(21 + i), start_count, count_now(), -1, "report held");
+      start_count += BURST_SPACING;
+    end
+    while (smp_cycle() < cycle_of_count(start_count + 40) && !finished) begin
+      @(negedge clk_smp);
+    end
+    if (outstanding.size() != OUTSTANDING_LIMIT || mac_grant_ready !== 1'b0) begin
+      fail($sformatf("grant_wait: %0d grants outstanding, mac_grant_ready %b", outstanding.size(), mac_grant_ready));
+    end
+
+    // Offer a ninth grant 300 cycles ahead of mac_time and hold it past its start
+    @(negedge clk_mac);
+    behind      = (count_now() - longint'(mac_time)) & 64'hFFFF;
+    start_count = count_now() - behind + 300;
+    waiting = make_grant(WAIT_ONU, start_count, count_now(), MASK_LATE, "held past its start");
+    offers.push_back(waiting);
+    queue_beats(start_count, 60, 0, -1);
+    while (count_now() < start_count + WAIT_PAST_START && !finished) begin
+      @(negedge clk_smp);
+    end
+    if (waiting.taken_cycle != 0) begin
+      fail("grant_wait: the ninth grant was taken with eight outstanding");
+    end
+    $display("grant_wait: ninth grant offered at mac_time + 300, held until %0d cycles after its start",
+             count_now() - start_count);
+    force_ready_low = 1'b0;
+
+    // Grants behind it, then its ONU once more
+    start_count = count_now() + 150;
+    for (int i = 0; i < 3; i++) begin
+      later[i] = make_grant(8'(31 + i), start_count, count_now(), MASK_DONE, "behind the held grant");
+      offers.push_back(later[i]);
+      queue_beats(start_count, 40 + 20 * i, i - 1, -1);
+      start_count += BURST_SPACING;
+    end
+    probe = make_grant(WAIT_ONU, start_count, count_now(), MASK_DONE, "held grant's ONU");
+    offers.push_back(probe);
+    queue_beats(start_count, 70, 0, -1);
+    drain("grant held past its start");
+
+    // Judge the held grant and the grants behind it
+    errors_before = error_count;
+    if (!waiting.reported || waiting.seen_report[10:8] !== 3'(STATUS_LATE)) begin
+      fail($sformatf("grant_wait: held grant reported %016h, expected status %0d", waiting.seen_report, STATUS_LATE));
+    end
+    // No start where the held grant was due, nor one wrap of the count later
+    if (east_start_at.exists(waiting.start_cycle + STREAM_DELAY)
+        || east_start_at.exists(waiting.start_cycle + 65536 + STREAM_DELAY)) begin
+      fail("grant_wait: east_start for the held grant");
+    end
+    if (tap_ends[WAIT_ONU] != 1 || !probe.paired) begin
+      fail($sformatf("grant_wait: %0d tap sets of ONU %0d, expected the later burst's alone", tap_ends[WAIT_ONU],
+                     WAIT_ONU));
+    end
+    if (!probe.reported || probe.seen_report[10:8] !== 3'(STATUS_DONE) || probe.seen_report[27] !== 1'b0) begin
+      fail($sformatf("grant_wait: later burst of ONU %0d reported %016h, expected done with no valid record", WAIT_ONU,
+                     probe.seen_report));
+    end
+    foreach (later[i]) begin
+      if (!later[i].reported || later[i].seen_report[10:8] !== 3'(STATUS_DONE) || !later[i].paired) begin
+        fail($sformatf("grant_wait: grant %0d behind the held grant reported %016h", i, later[i].seen_report));
+      end
+    end
+    if (error_count == errors_before) begin
+      $display("grant_wait: held grant late with no start or tap set, the three behind it done, ONU %0d has no record",
+               WAIT_ONU);
+    end
   endtask
 
 endmodule
