@@ -248,9 +248,22 @@ proc domain_gates {} {
   return $gates
 }
 
+# Keep every gate on an origin of its own
+# The tree builder drops one of two sinks at the same origin. In run rel-k
+# two copies of small groups got the same centroid, and one of them was left
+# with no clock net.
+set split_gates [domain_gates]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [master_of $inst]] && $inst ni $split_gates} {
+    dict set taken [$inst getLocation] 1
+  }
+}
+
 set gate_count 0
 set copies 0
-foreach inst [domain_gates] {
+foreach inst $split_gates {
   set gated_net [[$inst findITerm GCLK] getNet]
   set registers {}
   foreach iterm [$gated_net getITerms] {
@@ -291,7 +304,13 @@ foreach inst [domain_gates] {
       set sum_x [expr {$sum_x + [lindex $entry 1]}]
       set sum_y [expr {$sum_y + [lindex $entry 2]}]
     }
-    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    while {[dict exists $taken [list $x $y]]} {
+      incr x $site_width
+    }
+    dict set taken [list $x $y] 1
+    $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     incr index
   }
@@ -334,6 +353,81 @@ proc tree_nets {root} {
   }
   return $nets
 }
+
+# Move branch buffers toward their loads
+# The tree builder can legalize a branch buffer far from its loads. In run
+# rel-k a clk_smp buffer landed in a register-file channel at the south edge,
+# 60 to 120 um from the seven leaf buffers that it drove, and the registers
+# below it arrived about 90 ps after the rest of the domain. From the leaves
+# up, each buffer that drives only buffers moves to the centre of its loads'
+# box when that shortens the longest wire path through it, parent to load, by
+# more than TREE_MOVE_GAIN, unless the centre lies on a macro.
+proc on_macro {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc path_reach {x y parent loads} {
+  lassign $parent parent_x parent_y
+  set far 0
+  foreach load $loads {
+    lassign $load load_x load_y
+    set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+  }
+  return [expr {abs($parent_x - $x) + abs($parent_y - $y) + $far}]
+}
+
+set gain [ord::microns_to_dbu $::env(TREE_MOVE_GAIN)]
+set relocated 0
+dict for {root domain} $clock_roots {
+  set order {}
+  set pending [list [output_net [$block findInst $root]]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [is_buffer [$iterm getInst]]} {
+        lappend order [$iterm getInst]
+        lappend pending [output_net [$iterm getInst]]
+      }
+    }
+  }
+  foreach buffer [lreverse $order] {
+    set loads {}
+    set leaf 0
+    foreach iterm [[output_net $buffer] getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      if {![is_buffer [$iterm getInst]]} {
+        set leaf 1
+        break
+      }
+      lappend loads [center [$iterm getInst]]
+    }
+    if {$leaf || ![llength $loads]} continue
+    set parent [center [[driver_of [[$buffer findITerm A] getNet]] getInst]]
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [center $buffer] old_x old_y
+    set before [path_reach $old_x $old_y $parent $loads]
+    set after [path_reach $x $y $parent $loads]
+    if {$before - $after <= $gain || [on_macro $x $y]} continue
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s moved %.1f um, longest path through it %.1f to %.1f um" [$buffer getName] \
+      [ord::dbu_to_microns [expr {abs($x - $old_x) + abs($y - $old_y)}]] [ord::dbu_to_microns $before] \
+      [ord::dbu_to_microns $after]]
+    incr relocated
+  }
+}
+puts "cts: $relocated branch buffers moved toward their loads"
 
 # Hang the SRAM clocks on the register tree
 # Each SRAM gets a strong buffer of its own beside its clock pin, fed from
