@@ -31,9 +31,7 @@
       "+test=reset_transfer +seed=9",
       "+test=reset_edge +seed=10",
       "+test=after_reset +seed=11",
-      "+test=workload +seed=12 +backpressure",
-      "+test=solve_end_reset +seed=13",
-      "+test=grant_wait +seed=14"
+      "+test=workload +seed=12 +backpressure"
     ]
   },
   "spec": "doc/specification.rst",

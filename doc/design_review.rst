@@ -148,7 +148,7 @@ run of full-4 and in the release run on run rel-b.
      - After more than 2^15 idle cycles, a new start looked earlier than the last accepted one in a signed comparison and would have been dropped as overlapping.
      - serious
      - The framer checks overlap only until the count reaches the last accepted start plus 64.
-     - ``test=grant_wait``, whose grants behind the held one come about 35,000 cycles after the last accepted start and must be done
+     - ``test=backpressure``, whose grants behind the held grant come about 35,000 cycles after the last accepted start and must be done
    * - N2
      - An accepted burst marks ``east_start`` before it is known to be complete
      - A burst whose ``smp_valid`` drops in beat ``S + 20`` leaves a start at the east pins with no tap set.
@@ -190,13 +190,13 @@ run of full-4 and in the release run on run rel-b.
      - ``rst_smp_n`` falls so that ``mac_link_reset`` rises on the ``clk_mac`` edge that ends a solve. The burst is reported aborted while its history record is written, so the ONU's next burst blends with a record that the interface says stays as it was.
      - serious
      - The solver decides the end of a solve in one cycle, from ``solve_done`` taken only while ``mac_link_reset`` is low, and the record write, the report and the tap toggle all follow that signal. The tap toggle comes one ``clk_mac`` cycle later than before.
-     - ``test=solve_end_reset``, which sweeps the fall of ``rst_smp_n`` across the end of a solve and requires a done report with the record written or an aborted report with the record unchanged
+     - ``test=reset_smp``, whose second part sweeps the fall of ``rst_smp_n`` across the end of a solve and requires a done report with the record written or an aborted report with the record unchanged
    * - N9
      - A grant that waited at the port more than 2^15 cycles past its start was framed 2^16 cycles later
      - With ``mac_report_ready`` low and 8 grants outstanding, a ninth grant with a start 300 cycles ahead waits until 34,771 cycles past its start. The framer's signed 16-bit lead then reads +30,765, and a burst that does not exist is framed, sent east, written to the history and reported done.
      - serious
      - The grant unit compares the offered start with ``mac_time`` in every cycle in which the port is open and marks the grant once its start has passed. The mark travels with the descriptor, and the framer reports a marked grant late. Starts that have not passed, far ones included, are framed as before.
-     - ``test=grant_wait``
+     - ``test=backpressure``, whose second part holds the ninth grant at the port and requires a late report, no ``east_start``, no tap set and no record
    * - N10
      - The ``clk_mac`` to ``clk_ring`` crossing had no crossing bound in func mode
      - The crossing reset request of ``lambda_reset_sync`` into the ring side's synchronizer was timed as a synchronous path with both clocks aligned at a common edge, a window of about 1.25 ns, and with a hold check that has no meaning between asynchronous clocks.

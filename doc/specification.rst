@@ -569,13 +569,14 @@ Verification
 ------------
 
 The self-checking testbench is written from this specification and from
-:doc:`interface`. Its fourteen runs give the sustained workload with its burst
+:doc:`interface`. Its twelve runs give the sustained workload with its burst
 spacing, tap latency and stream delay, the reference model's cases, dropped
 grants, report back-pressure, each reset alone and together in traffic and in
 every cycle of each crossing transfer, resets near a clock edge, an access in
-the first cycle after each reset, captures by both clock controllers,
-``rst_smp_n`` swept across the end of a solve, and a grant that waits at the
-port far past its start beside a far start that is still framed.
+the first cycle after each reset, and captures by both clock controllers. The
+``rst_smp_n`` run also sweeps that reset across the end of a solve, and the
+back-pressure run also holds a grant at the port far past its start, beside a
+far start that must still be framed.
 
 Sign-off repeats the runs on the RTL with one drawn mutant at a time. With the
 default draw, the runs catch 25 of 30 mutants over all modules and 18 of 20 in

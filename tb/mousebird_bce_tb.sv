@@ -1800,16 +1800,20 @@ module mousebird_bce_tb;
       "workload":       run_workload();
       "cases":          run_cases();
       "errors":         run_errors();
-      "backpressure":   run_backpressure();
-      "reset_smp":      run_reset_alone(1'b1, 1'b0, 1'b0, "rst_smp_n alone");
+      "backpressure": begin
+        run_backpressure();
+        run_grant_wait();
+      end
+      "reset_smp": begin
+        run_reset_alone(1'b1, 1'b0, 1'b0, "rst_smp_n alone");
+        run_solve_end_reset();
+      end
       "reset_mac":      run_reset_mac();
       "reset_ring":     run_reset_ring();
       "reset_all":      run_reset_all();
       "reset_transfer": run_reset_transfer();
       "reset_edge":     run_reset_edge();
       "after_reset":    run_after_reset();
-      "solve_end_reset": run_solve_end_reset();
-      "grant_wait":     run_grant_wait();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
@@ -2699,6 +2703,7 @@ module mousebird_bce_tb;
     int           aborted_steps;
 
     // Same beats for every step
+    $display("solve_end_reset: three bursts of ONU %0d per step, every record cleared by rst_mac_n first", SWEEP_ONU);
     for (int b = 0; b < beats_per_grant; b++) begin
       sweep_beats[0][b] = preamble_beat(b, 50, -2, -1);
       sweep_beats[1][b] = preamble_beat(b, 90, 1, -1);
@@ -2817,6 +2822,15 @@ module mousebird_bce_tb;
     Grant   probe;
     Grant   later [3];
     int     errors_before;
+    int     tap_sets_before;
+
+    // Clear every record
+    // The run's earlier traffic may have left a record of WAIT_ONU, and the
+    // later burst of that ONU must show that the held grant wrote none.
+    $display("grant_wait: rst_mac_n to clear every record");
+    apply_resets(1'b0, 1'b1, 1'b0, reset_length[1], -2.0);
+    wait_grant_ready();
+    tap_sets_before = tap_ends[WAIT_ONU];
 
     // Far start
     offer_count = count_now() + 10;
@@ -2886,9 +2900,9 @@ module mousebird_bce_tb;
         || east_start_at.exists(waiting.start_cycle + 65536 + STREAM_DELAY)) begin
       fail("grant_wait: east_start for the held grant");
     end
-    if (tap_ends[WAIT_ONU] != 1 || !probe.paired) begin
-      fail($sformatf("grant_wait: %0d tap sets of ONU %0d, expected the later burst's alone", tap_ends[WAIT_ONU],
-                     WAIT_ONU));
+    if (tap_ends[WAIT_ONU] - tap_sets_before != 1 || !probe.paired) begin
+      fail($sformatf("grant_wait: %0d tap sets of ONU %0d, expected the later burst's alone",
+                     tap_ends[WAIT_ONU] - tap_sets_before, WAIT_ONU));
     end
     if (!probe.reported || probe.seen_report[10:8] !== 3'(STATUS_DONE) || probe.seen_report[27] !== 1'b0) begin
       fail($sformatf("grant_wait: later burst of ONU %0d reported %016h, expected done with no valid record", WAIT_ONU,

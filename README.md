@@ -22,8 +22,14 @@ Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run histor
 
 The RTL was frozen at commit `eb36df6` (`LAGS` = 10), and the outline with it: the first synthesis's 129,837 cells
 and 24,253 µm² with the ten macros gave a core of 301.32 x 150.66 µm at 54% starting utilization, now a fixed
-setting of the floorplan (`CORE_WIDTH`, `CORE_HEIGHT`). One RTL change has been made since, for a setup path: the
-solver's lag select is copied for each of the 16 fields of the result hold (commit `819f004`, `runs/route_estimate.rst`).
+setting of the floorplan (`CORE_WIDTH`, `CORE_HEIGHT`). Three RTL changes have been made since. The solver's lag
+select is copied for each of the 16 fields of the result hold, for a setup path (commit `819f004`,
+`runs/route_estimate.rst`). The solver decides the end of a solve from one signal, so that `rst_smp_n` in its last
+cycle gives either a done report with the record written or an aborted report with the record unchanged, and the grant
+unit marks a grant that waits at the port past its start, which the framer then reports late (commit `706901f`,
+review rows N8 and N9). The same commit adds the `clk_mac` to `clk_ring` crossing bound to the functional constraints
+(row N10). No ECO script or patch exists outside the flow: `flow/eco.tcl` is the flow's own stage and ran in this
+layout.
 
 ## Targets and results
 
