@@ -113,6 +113,17 @@ with the caught mutant 1 judged as a survivor (``--survivors 1``), it printed
      - 18 of 20 against 14, pass
      - no survivor changes a defined port value (2 survivors)
 
+Results on the draw of rel-k
+----------------------------
+
+Run rel-k's sign-off, on the repaired RTL of commit ``706901f``, drew the same
+seven survivors and the same control mutant, and ``make mutant_traces`` on its
+mutated RTL printed the same verdict for each of them as on rel-i's draw
+(survivor 12 in 12 of 24 runs and survivor 20 in 2, only where the interface
+gives no value, the others equal in every cycle), and ``mutant traces: PASS``.
+The twelve runs now include the solve end sweep in ``reset_smp`` and the held
+grant in ``backpressure``.
+
 Not covered
 -----------
 

@@ -91,3 +91,7 @@ tree-test,clock tree,10,,,,,,,,rel-i's stitched database with the gate selection
 patience-probe,mutants,10,,,,,,,,scratch clone of 9cd0ec5 with patience 32: signoff run --only mutants -j 4 in 488 s; every proof at prlimit --cpu=20; 25 of 30 caught as with patience 4
 rel-j,synthesis to GDS,10,147623,9.7,0.0,7.0,0,0,28083,clean clone of 9cd0ec5 with make signoff THREADS=10 from an empty build folder: every database from 1_synth.v to 6_final.odb equal to rel-i's byte for byte; sign-off stopped on the rebuilt check (LEF header named a commit)
 rel-j,sign-off,10,147623,9.7,0.0,7.0,,0,28083,make signoff THREADS=10 at commit 18eb293 in the same clone (views named by the DEF digest; no stage reran): SIGNOFF OPEN with 28 passed; mutants open
+rel-k,tree,10,,,,,,,,clean clone of 706901f with make views THREADS=12 from an empty build folder: synthesis to the stitched database; the tree stage stopped on check_setup (two registers below a gate copy unclocked; clk_smp 347.8 to 435.8 ps on the placement estimate)
+tree-trial-k,tree,10,,,,,,,,scratch copy of rel-k's stitched database with the tree stage of 06146e1 and -macro_clustering_max_diameter 25: clk_smp 333.0 to 409.0 ps and clk_mac 302.6 to 361.8 ps on the estimate; not taken
+rel-k,synthesis to GDS,10,147075,5.5,0.0,4.8,0,0,28036,tree stage of 06146e1 on the same stitched database and every later stage in the same clone: global route 8.5 ps without overflow; detailed route -36.5 ps with 0 violations; the ECO's setup pass 5.5 ps with 19 cells one flavour faster
+rel-k,sign-off,10,147075,5.5,0.0,4.7,,2,28036,make signoff THREADS=12 at commit 6263ad8 in the same clone (no stage reran): SIGNOFF FAIL with 27 passed; drc failed on two V1.S.2 markers at clock gate CLK pins; mutants open (25 of 30); own checks pass except clock_report (clk_smp insertion 399.4 ps at SS against 350)
