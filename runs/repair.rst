@@ -234,8 +234,9 @@ there (2.332 to 2.35 um, 0.144 to 0.162 um), and the router's via on the
 pin's M1 finger comes within 23 nm of it corner to corner, as in run rel-f.
 The tech LEF has no such rule for the router, and the flow has no step that
 prevents the access or moves the via, so the layout was not repaired. The
-markers and the ``clk_smp`` insertion stand in the pending list, and the
-sign-off verdict with that list is SIGNOFF OPEN.
+markers and the ``clk_smp`` insertion stand in the pending list. The drc
+check alone, run again on the same build with that list, gave ``OPEN  drc
+3 of 4 items passed``, so the only failed check of the run is open there.
 
 Own checks
 ----------
