@@ -274,3 +274,5 @@ CI
 held to four cores beside the layout run, gave 4 passed, 0 failed in 1,556 s.
 On a clone of ``06146e1``, with the two bench parts still as runs of their
 own, it had failed on the design check's limit of 12 runs.
+``.ci/run`` on a clean clone of commit ``571d404``, the record of this run,
+gave 4 passed, 0 failed in 744 s.
