@@ -16,7 +16,8 @@ signed off at commit `6263ad8` (`runs/repair.rst`). Every setup, hold, slew, cap
 three modes at SS, TT and FF passes, with clock slew, routing, LVS, IR drop, equivalence, the bench and the gate-level
 bench. Sign-off is not passed: DRC finds two V1.S.2 markers, each where the router put a via beside a clock gate's
 own V1 cut, and the mutant draw stays at 25 of 30 against 26, a fault of the command on a block of this size. Both
-stand in `signoff/pending`, so the verdict with that list is SIGNOFF OPEN. Of the own checks, the `clk_smp` insertion
+stand in `signoff/pending` (the run gave SIGNOFF FAIL before the DRC row was added, and the drc check run again
+with the row gave OPEN). Of the own checks, the `clk_smp` insertion
 delay misses its 350 ps target at 399.4 ps at SS.
 Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run history](#run-history).
 
