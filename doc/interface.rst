@@ -266,9 +266,10 @@ lie less than 2^15 cycles after the count at which the grant is popped. Read
 the count from ``mac_time``, which trails it by the latency of the cycle count
 crossing in :doc:`clocking`. An idle framer pops a grant at most 5 ``clk_smp``
 cycles after the ``clk_mac`` edge that takes it, so a start at least 24 cycles
-beyond the ``mac_time`` seen at that edge is never late. A busy framer pops the
-next grant 37 cycles after the start of the burst that it is framing, or 3
-cycles after a dropped grant. Each popped grant ends with one of the following
+beyond the ``mac_time`` seen at that edge is never late, and a legal start lies
+at most 2^15 + 11 cycles beyond it. A busy framer pops the next grant 37 cycles
+after the start of the burst that it is framing, or 3 cycles after a dropped
+grant. Each popped grant ends with one of the following
 outcomes, in this order of checks. Their exact timing is given in the framer
 section of :doc:`frontend`.
 
@@ -447,7 +448,10 @@ that waits past its start minus 8 cycles is reported late once it is taken,
 however long it waits. The port compares the offered start with ``mac_time``
 in every cycle in which no reset, sweep or abort holds ``mac_grant_ready`` low,
 and marks the grant once the start lies from 7 cycles ahead of ``mac_time`` to
-2^14 behind it.
+2^15 - 16 behind it. The 16 counts left out cover the legal starts that lie
+more than 2^15 cycles beyond ``mac_time``. A start up to 2^15 - 16 behind
+``mac_time`` is therefore reported late once it has waited, whatever the count
+when it is taken.
 
 Late and overlapping grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,15 +54,17 @@ module grant_unit (
   // A start that lies more than 2^15 cycles behind the count reads as a far
   // start at the framer, so the wait is watched every cycle and the mark goes
   // with the descriptor. A start counts as passed from 7 cycles ahead of
-  // mac_time to 2^14 behind it only, because mac_time trails the count and a
-  // legal far start can lie just over 2^15 ahead of mac_time.
+  // mac_time to 2^15 - 16 behind it. The 16 cycles left out cover a legal far
+  // start, which can lie up to 12 cycles over 2^15 ahead of mac_time because
+  // mac_time trails the count by up to 7 cycles and the pop follows the take
+  // by up to 5.
   logic signed [15:0] lead;
   logic               passed;
   logic               watching;
   logic               waited;
 
   assign lead     = mac_grant_start - mac_time;
-  assign passed   = lead < 16'sd8 && lead >= -16'sd16384;
+  assign passed   = lead < 16'sd8 && lead >= -16'sd32752;
   assign watching = open && link_ready && !link_request;
 
   always_ff @(posedge clock) begin
