@@ -2917,6 +2917,113 @@ module mousebird_bce_tb;
       $display("grant_wait: held grant late with no start or tap set, the three behind it done, ONU %0d has no record",
                WAIT_ONU);
     end
+
+    // Starts far behind mac_time
+    hold_start_behind(BEHIND_ONU, BEHIND_START, WAIT_PAST_START, 8'd40);
+    hold_start_behind(EDGE_ONU, WINDOW_EDGE, 32768 + 64, 8'd50);
+  endtask
+
+  // A grant that waits with its start far behind mac_time
+  // Each grant is taken more than 2^15 cycles after its start, where the
+  // framer alone would read it as a far start, so only the port's mark makes
+  // it late. The second start lies on the last count of the mark window.
+  // Neither ONU has had a burst since the records were cleared.
+  localparam int       BEHIND_START = 19995;
+  localparam int       WINDOW_EDGE  = 32752;
+  localparam bit [7:0] BEHIND_ONU   = 8'd9;
+  localparam bit [7:0] EDGE_ONU     = 8'd10;
+
+  task automatic hold_start_behind(bit [7:0] onu, int distance, int held_past, bit [7:0] first_onu);
+    longint             start_count;
+    longint             limit;
+    logic signed [15:0] lead;
+    int                 errors_before;
+    int                 tap_sets_before;
+    Grant               held;
+    Grant               probe;
+
+    tap_sets_before = tap_ends[onu];
+
+    // Fill the outstanding limit with late grants, reports held
+    force_ready_low = 1'b1;
+    start_count = count_now() - 300;
+    for (int i = 0; i < OUTSTANDING_LIMIT; i++) begin
+      offers.push_back(make_grant(first_onu + 8'(i), start_count + i, count_now(), MASK_LATE, "late, report held"));
+    end
+    limit = smp_cycle() + 1000;
+    while ((offers.size() > 0 || offered != null) && smp_cycle() < limit && !finished) begin
+      @(negedge clk_smp);
+    end
+    wait_smp(40);
+    if (outstanding.size() != OUTSTANDING_LIMIT || mac_grant_ready !== 1'b0) begin
+      fail($sformatf("grant_wait: %0d grants outstanding, mac_grant_ready %b", outstanding.size(), mac_grant_ready));
+    end
+
+    // Offer a ninth grant with its start the distance behind mac_time
+    // The start is taken from mac_time just after a clk_mac edge and goes on
+    // the port at the falling edge that follows, so the port's first compare
+    // sees that same mac_time.
+    @(posedge clk_mac);
+    #(0.1);
+    start_count = count_now() - ((count_now() - longint'(mac_time)) & 64'hFFFF) - distance;
+    held = make_grant(onu, start_count, count_now(), MASK_LATE, "held far behind mac_time");
+    offers.push_back(held);
+
+    // Place a preamble one wrap of the count later
+    // A grant framed as a far start would then be done, with a tap set and a
+    // record write that the later burst of the ONU would show.
+    queue_beats(start_count + 65536, 60, 0, -1);
+
+    // Read the lead at the first compare
+    @(negedge clk_mac);
+    #(mac_period / 2.0 - 0.01);
+    lead = mac_grant_start - mac_time;
+    if (mac_grant_valid !== 1'b1 || mac_grant_start !== held.start || int'(lead) != -distance) begin
+      fail($sformatf("grant_wait: ninth grant valid %b start %04h, %0d behind mac_time at its first compare, not %0d",
+                     mac_grant_valid, mac_grant_start, -int'(lead), distance));
+    end
+    $display("grant_wait: eight late grants outstanding, ninth grant offered for ONU %0d with its start %0d behind mac_time",
+             onu, -int'(lead));
+
+    // Hold it past its start
+    while (count_now() < start_count + held_past && !finished) begin
+      @(negedge clk_smp);
+    end
+    if (held.taken_cycle != 0) begin
+      fail("grant_wait: the ninth grant was taken with eight outstanding");
+    end
+    force_ready_low = 1'b0;
+
+    // Later burst of the same ONU
+    start_count = count_now() + 150;
+    probe = make_grant(onu, start_count, count_now(), MASK_DONE, "held grant's ONU");
+    offers.push_back(probe);
+    queue_beats(start_count, 70, 0, -1);
+    drain($sformatf("start %0d behind mac_time", distance));
+    $display("grant_wait: ninth grant taken %0d cycles after its start", held.taken_cycle - held.start_cycle);
+
+    // Judge the held grant and the later burst
+    errors_before = error_count;
+    if (!held.reported || held.seen_report[10:8] !== 3'(STATUS_LATE)) begin
+      fail($sformatf("grant_wait: grant held with its start %0d behind mac_time reported %016h, expected status %0d",
+                     distance, held.seen_report, STATUS_LATE));
+    end
+    if (east_start_at.exists(held.start_cycle + STREAM_DELAY)
+        || east_start_at.exists(held.start_cycle + 65536 + STREAM_DELAY)) begin
+      fail($sformatf("grant_wait: east_start for the grant held with its start %0d behind mac_time", distance));
+    end
+    if (tap_ends[onu] - tap_sets_before != 1 || !probe.paired) begin
+      fail($sformatf("grant_wait: %0d tap sets of ONU %0d, expected the later burst's alone",
+                     tap_ends[onu] - tap_sets_before, onu));
+    end
+    if (!probe.reported || probe.seen_report[10:8] !== 3'(STATUS_DONE) || probe.seen_report[27] !== 1'b0) begin
+      fail($sformatf("grant_wait: later burst of ONU %0d reported %016h, expected done with no valid record", onu,
+                     probe.seen_report));
+    end
+    if (error_count == errors_before) begin
+      $display("grant_wait: start %0d behind mac_time late with no start or tap set, ONU %0d has no record", distance,
+               onu);
+    end
   endtask
 
 endmodule
