@@ -451,7 +451,10 @@ and marks the grant once the start lies from 7 cycles ahead of ``mac_time`` to
 2^15 - 16 behind it. The 16 counts left out cover the legal starts that lie
 more than 2^15 cycles beyond ``mac_time``. A start up to 2^15 - 16 behind
 ``mac_time`` is therefore reported late once it has waited, whatever the count
-when it is taken.
+when it is taken. Offer no start further behind, because the port and the
+framer read it as a far start. For the same reason a start more than 2^15 + 15
+cycles beyond ``mac_time`` reads as one behind it, and it is marked if it waits
+in that cycle.
 
 Late and overlapping grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
