@@ -640,9 +640,9 @@ proc late_arrival {pin} {
   return $latest
 }
 
-set_propagated_clock [all_clocks]
-set skew_target $::env(TREE_SKEW_TARGET)
-foreach pass {1 2} {
+proc trim_padding {pass} {
+  global block clock_roots flat_domains feed_moves feed_kept deepest_before
+  set skew_target $::env(TREE_SKEW_TARGET)
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   dict for {root domain} $clock_roots {
@@ -697,6 +697,22 @@ foreach pass {1 2} {
       set natural [expr {$time - ([dict exists $padded $name] ? [dict get $padded $name] : 0.0)}]
       set deepest [expr {max($deepest, $natural)}]
     }
+
+    # Take back a pass of feeds that made the deepest branch later
+    if {[dict exists $feed_moves $domain] && $deepest > [dict get $deepest_before $domain]} {
+      foreach move [dict get $feed_moves $domain] {
+        lassign $move node old_net
+        set inst [$block findInst $node]
+        set pin [expr {[is_buffer $inst] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        $pin disconnect
+        $pin connect $old_net
+        dict set feed_kept $node 1
+      }
+      puts [format "cts: pass %d, clk_%s feeds taken back, deepest unpadded branch %.1f ps against %.1f" $pass $domain \
+        $deepest [dict get $deepest_before $domain]]
+      continue
+    }
+    dict set deepest_before $domain $deepest
     set floor [expr {$deepest - $skew_target}]
 
     # Remove padding from the root down
@@ -728,6 +744,187 @@ foreach pass {1 2} {
     puts [format "cts: pass %d, clk_%s deepest unpadded branch %.1f ps, %d of %d delay buffers removed, estimate %.1f to %.1f ps" \
       $pass $domain $deepest $removed [llength $order] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
+}
+
+# Feed late branches from earlier nets nearby
+# Trimming stops at the deepest branch without padding. In run rel-k that was
+# a gate branch at the north-east edge, fed over 191 um from the north-west,
+# with east-zone leaves far from their branch buffer, and three delay buffers
+# at the root padded every register to them. Times here leave out the padding
+# above them. Each branch that ends later than the 95th percentile branch less
+# FEED_MARGIN moves the input of its last driver, or of one of the two buffers
+# above it, to the tree net within FEED_REACH whose estimate gains the most
+# without overshooting and without taking a register below the earliest one of
+# the domain. Trimming takes a pass back when it made the deepest branch later.
+proc feed_late_branches {pass} {
+  global block clock_roots flat_domains feed_moves feed_kept
+  set feed_moves [dict create]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set reach [ord::microns_to_dbu $::env(FEED_REACH)]
+  set wire_delay [expr {$::env(FEED_WIRE_DELAY) / [ord::microns_to_dbu 1]}]
+  dict for {root domain} $clock_roots {
+    if {$domain ni $flat_domains} continue
+
+    # Walk the tree and time every driver
+    set parent [dict create]
+    set input_time [dict create]
+    set output_time [dict create]
+    set latest [dict create]
+    set earliest [dict create]
+    set padding [dict create "" 0.0]
+    set order {}
+    set root_net [output_net [$block findInst $root]]
+    set pending [list [list $root_net ""]]
+    while {[llength $pending]} {
+      set pending [lassign $pending entry]
+      lassign $entry net above
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[is_buffer $inst]} {
+          set out [get_pins $name/Y]
+          set in [get_pins $name/A]
+        } elseif {[regexp {^ICG} [master_of $inst]]} {
+          set out [get_pins $name/GCLK]
+          set in [get_pins $name/CLK]
+        } elseif {[is_register $inst]} {
+          set time [late_arrival [get_pins $name/CLK]]
+          if {$time eq ""} continue
+          set time [expr {$time - [dict get $padding $above]}]
+          for {set node $above} {$node ne ""} {set node [dict get $parent $node]} {
+            if {![dict exists $latest $node] || $time > [dict get $latest $node]} {
+              dict set latest $node $time
+            }
+            if {![dict exists $earliest $node] || $time < [dict get $earliest $node]} {
+              dict set earliest $node $time
+            }
+          }
+          continue
+        } else {
+          continue
+        }
+        set in_time [late_arrival $in]
+        set out_time [late_arrival $out]
+        if {$in_time eq "" || $out_time eq ""} continue
+        set above_padding [dict get $padding $above]
+        dict set parent $name $above
+        dict set padding $name [expr {$above_padding + ([string match delaybuf_* $name] ? $out_time - $in_time : 0.0)}]
+        dict set input_time $name [expr {$in_time - $above_padding}]
+        dict set output_time $name [expr {$out_time - [dict get $padding $name]}]
+        lappend order $name
+        lappend pending [list [output_net $inst] $name]
+      }
+    }
+    set leaf_times {}
+    foreach name $order {
+      if {[dict exists $latest $name]} {
+        lappend leaf_times [dict get $latest $name]
+      }
+    }
+    set floor [tcl::mathfunc::min {*}[dict values $earliest]]
+    set top [tcl::mathfunc::max {*}$leaf_times]
+
+    # Find the late branches, latest first
+    set late {}
+    foreach name $order {
+      if {![dict exists $latest $name]} continue
+      set has_child 0
+      foreach iterm [[output_net [$block findInst $name]] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [dict exists $parent [[$iterm getInst] getName]]} {
+          set has_child 1
+        }
+      }
+      if {$has_child} continue
+      lappend late [list $name [dict get $latest $name]]
+    }
+    set late [lsort -real -decreasing -index 1 $late]
+    set goal [expr {[lindex $late [expr {min([llength $late] - 1, [llength $late] / 20)}] 1] - $::env(FEED_MARGIN)}]
+
+    # Move each late branch to an earlier feed
+    set moved_below [dict create]
+    set fed [dict create]
+    set moves 0
+    foreach entry $late {
+      lassign $entry leaf time
+      if {$time <= $goal} break
+      if {[dict exists $moved_below $leaf]} continue
+      set best {}
+      set best_gain 0
+      set node $leaf
+      for {set level 0} {$level < 3 && $node ne ""} {incr level} {
+        if {[dict exists $moved_below $node] || [dict exists $feed_kept $node]} break
+        set inst [$block findInst $node]
+        lassign [center $inst] x y
+        set current [dict get $input_time $node]
+        set room [expr {[dict get $earliest $node] - $floor}]
+        set own [[[lindex [list [$inst findITerm A] [$inst findITerm CLK]] [expr {[is_buffer $inst] ? 0 : 1}]] getNet] getName]
+        foreach candidate $order {
+          if {[dict exists $fed $candidate] && [dict get $fed $candidate] >= 2} continue
+          set feed_inst [$block findInst $candidate]
+          if {![is_buffer $feed_inst] || [string match delaybuf_* $candidate]} continue
+          if {[[output_net $feed_inst] getName] eq $own} continue
+          lassign [center $feed_inst] feed_x feed_y
+          set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+          if {$distance > $reach} continue
+          set above_node $candidate
+          set inside 0
+          while {$above_node ne ""} {
+            if {$above_node eq $node} {
+              set inside 1
+              break
+            }
+            set above_node [dict get $parent $above_node]
+          }
+          if {$inside} continue
+          set estimate [expr {[dict get $output_time $candidate] + $distance * $wire_delay}]
+          set gain [expr {$current - $estimate}]
+          if {$gain > $room || $gain > $time - $goal + $::env(FEED_MARGIN)} continue
+          if {$gain > $best_gain} {
+            set best [list $node $candidate $distance]
+            set best_gain $gain
+          }
+        }
+        set node [dict get $parent $node]
+      }
+      if {$best_gain < $::env(FEED_MIN_GAIN)} continue
+      lassign $best node candidate distance
+      set inst [$block findInst $node]
+      set pin [expr {[is_buffer $inst] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+      set old_net [$pin getNet]
+      $pin disconnect
+      $pin connect [output_net [$block findInst $candidate]]
+      dict lappend feed_moves $domain [list $node $old_net]
+      dict incr fed $candidate
+      for {set below $leaf} {$below ne ""} {set below [dict get $parent $below]} {
+        dict set moved_below $below 1
+      }
+      foreach name $order {
+        for {set above_node $name} {$above_node ne ""} {set above_node [dict get $parent $above_node]} {
+          if {$above_node eq $node} {
+            dict set moved_below $name 1
+            break
+          }
+        }
+      }
+      puts [format "cts: pass %d, %s fed from %s (%.1f um) in place of %s, about %.1f ps earlier" $pass $node \
+        [[output_net [$block findInst $candidate]] getName] [ord::dbu_to_microns $distance] [$old_net getName] $best_gain]
+      incr moves
+    }
+    puts [format "cts: pass %d, clk_%s latest branch %.1f ps, goal %.1f ps, %d branches fed earlier" $pass $domain \
+      $top $goal $moves]
+  }
+}
+
+set_propagated_clock [all_clocks]
+set feed_moves [dict create]
+set feed_kept [dict create]
+set deepest_before [dict create]
+trim_padding 1
+foreach pass {2 3 4 5} {
+  feed_late_branches $pass
+  trim_padding $pass
 }
 
 # Give the trunk a wide-spacing rule
