@@ -641,7 +641,7 @@ proc late_arrival {pin} {
 }
 
 proc trim_padding {pass} {
-  global block clock_roots flat_domains feed_moves feed_kept deepest_before
+  global block clock_roots flat_domains feed_moves feed_kept latest_before
   set skew_target $::env(TREE_SKEW_TARGET)
   estimate_parasitics -placement
   sta::worst_slack_cmd max
@@ -698,8 +698,9 @@ proc trim_padding {pass} {
       set deepest [expr {max($deepest, $natural)}]
     }
 
-    # Take back a pass of feeds that made the deepest branch later
-    if {[dict exists $feed_moves $domain] && $deepest > [dict get $deepest_before $domain]} {
+    # Take back a pass of feeds that made the latest register later
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    if {[dict exists $feed_moves $domain] && $latest > [dict get $latest_before $domain]} {
       foreach move [dict get $feed_moves $domain] {
         lassign $move node old_net
         set inst [$block findInst $node]
@@ -708,11 +709,10 @@ proc trim_padding {pass} {
         $pin connect $old_net
         dict set feed_kept $node 1
       }
-      puts [format "cts: pass %d, clk_%s feeds taken back, deepest unpadded branch %.1f ps against %.1f" $pass $domain \
-        $deepest [dict get $deepest_before $domain]]
+      puts [format "cts: pass %d, clk_%s feeds taken back, latest register %.1f ps against %.1f" $pass $domain \
+        $latest [dict get $latest_before $domain]]
       continue
     }
-    dict set deepest_before $domain $deepest
     set floor [expr {$deepest - $skew_target}]
 
     # Remove padding from the root down
@@ -741,6 +741,7 @@ proc trim_padding {pass} {
       incr removed
     }
     set times [dict values $arrival]
+    dict set latest_before $domain [tcl::mathfunc::max {*}$times]
     puts [format "cts: pass %d, clk_%s deepest unpadded branch %.1f ps, %d of %d delay buffers removed, estimate %.1f to %.1f ps" \
       $pass $domain $deepest $removed [llength $order] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
   }
@@ -755,7 +756,7 @@ proc trim_padding {pass} {
 # FEED_MARGIN moves the input of its last driver, or of one of the two buffers
 # above it, to the tree net within FEED_REACH whose estimate gains the most
 # without overshooting and without taking a register below the earliest one of
-# the domain. Trimming takes a pass back when it made the deepest branch later.
+# the domain. Trimming takes a pass back when it made the latest register later.
 proc feed_late_branches {pass} {
   global block clock_roots flat_domains feed_moves feed_kept
   set feed_moves [dict create]
@@ -920,7 +921,7 @@ proc feed_late_branches {pass} {
 set_propagated_clock [all_clocks]
 set feed_moves [dict create]
 set feed_kept [dict create]
-set deepest_before [dict create]
+set latest_before [dict create]
 trim_padding 1
 foreach pass {2 3 4 5} {
   feed_late_branches $pass
