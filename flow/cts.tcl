@@ -698,25 +698,10 @@ proc trim_padding {pass} {
       set deepest [expr {max($deepest, $natural)}]
     }
 
-    # Take back a pass of feeds that made the latest register later
-    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-    if {[dict exists $feed_moves $domain] && $latest > [dict get $latest_before $domain]} {
-      foreach move [dict get $feed_moves $domain] {
-        lassign $move node old_net
-        set inst [$block findInst $node]
-        set pin [expr {[is_buffer $inst] ? [$inst findITerm A] : [$inst findITerm CLK]}]
-        $pin disconnect
-        $pin connect $old_net
-        dict set feed_kept $node 1
-      }
-      puts [format "cts: pass %d, clk_%s feeds taken back, latest register %.1f ps against %.1f" $pass $domain \
-        $latest [dict get $latest_before $domain]]
-      continue
-    }
     set floor [expr {$deepest - $skew_target}]
 
-    # Remove padding from the root down
-    set removed 0
+    # Plan the padding to remove, from the root down
+    set removable {}
     foreach buffer $order {
       if {![dict exists $below $buffer]} continue
       set step [dict get $delay $buffer]
@@ -728,6 +713,27 @@ proc trim_padding {pass} {
       foreach name [dict get $below $buffer] {
         dict set arrival $name [expr {[dict get $arrival $name] - $step}]
       }
+      lappend removable $buffer
+    }
+
+    # Take back a pass of feeds that made the latest register later
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    if {[dict exists $feed_moves $domain] && $latest > [dict get $latest_before $domain]} {
+      foreach move [dict get $feed_moves $domain] {
+        lassign $move node old_net
+        set inst [$block findInst $node]
+        set pin [expr {[is_buffer $inst] ? [$inst findITerm A] : [$inst findITerm CLK]}]
+        $pin disconnect
+        $pin connect $old_net
+        dict set feed_kept $node 1
+      }
+      puts [format "cts: pass %d, clk_%s feeds taken back, latest register %.1f ps against %.1f once trimmed" $pass \
+        $domain $latest [dict get $latest_before $domain]]
+      continue
+    }
+
+    # Remove the padding
+    foreach buffer $removable {
       set inst [$block findInst $buffer]
       set feed [[$inst findITerm A] getNet]
       set net [output_net $inst]
@@ -738,8 +744,8 @@ proc trim_padding {pass} {
       }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
-      incr removed
     }
+    set removed [llength $removable]
     set times [dict values $arrival]
     dict set latest_before $domain [tcl::mathfunc::max {*}$times]
     puts [format "cts: pass %d, clk_%s deepest unpadded branch %.1f ps, %d of %d delay buffers removed, estimate %.1f to %.1f ps" \
