@@ -640,6 +640,26 @@ proc late_arrival {pin} {
   return $latest
 }
 
+# Tell padding from the tree's branches
+# Besides its delay buffers, the builder roots each register tree in a
+# buffer (clkbuf_regs_*) that drives one tree buffer beside it. On run rel-m's
+# routed layout that buffer added 19 ps at SS to every ungated clk_smp
+# register, which ended 29 ps after the latest gated one. Trimming removes
+# it as padding when the skew allows.
+proc is_padding {inst} {
+  set name [$inst getName]
+  if {[string match delaybuf_* $name]} {
+    return 1
+  }
+  if {![string match clkbuf_regs_* $name]} {
+    return 0
+  }
+  set loads [lmap iterm [[output_net $inst] getITerms] {
+    expr {[$iterm getIoType] eq "INPUT" ? [$iterm getInst] : [continue]}
+  }]
+  return [expr {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]}]
+}
+
 proc trim_padding {pass} {
   global block clock_roots flat_domains feed_moves feed_kept latest_before
   set skew_target $::env(TREE_SKEW_TARGET)
@@ -665,7 +685,7 @@ proc trim_padding {pass} {
           set path $above
           set output_time [late_arrival [get_pins $name/Y]]
           set input_time [late_arrival [get_pins $name/A]]
-          if {[string match delaybuf_* $name] && $output_time ne "" && $input_time ne ""} {
+          if {[is_padding $inst] && $output_time ne "" && $input_time ne ""} {
             dict set delay $name [expr {$output_time - $input_time}]
             lappend order $name
             lappend path $name
@@ -817,7 +837,7 @@ proc feed_late_branches {pass} {
         if {$in_time eq "" || $out_time eq ""} continue
         set above_padding [dict get $padding $above]
         dict set parent $name $above
-        dict set padding $name [expr {$above_padding + ([string match delaybuf_* $name] ? $out_time - $in_time : 0.0)}]
+        dict set padding $name [expr {$above_padding + ([is_padding $inst] ? $out_time - $in_time : 0.0)}]
         dict set input_time $name [expr {$in_time - $above_padding}]
         dict set output_time $name [expr {$out_time - [dict get $padding $name]}]
         lappend order $name
@@ -870,7 +890,7 @@ proc feed_late_branches {pass} {
         foreach candidate $order {
           if {[dict exists $fed $candidate] && [dict get $fed $candidate] >= 2} continue
           set feed_inst [$block findInst $candidate]
-          if {![is_buffer $feed_inst] || [string match delaybuf_* $candidate]} continue
+          if {![is_buffer $feed_inst] || [is_padding $feed_inst]} continue
           if {[[output_net $feed_inst] getName] eq $own} continue
           lassign [center $feed_inst] feed_x feed_y
           set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
