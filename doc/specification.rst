@@ -478,8 +478,16 @@ other branch with delay buffers to the depth that it planned, which runs past
 its own deepest branch. After the build, each copy therefore drives its group
 directly, and the delay buffers are removed from the root down wherever every
 flip-flop below them stays within 60 ps of the deepest unpadded branch on the
-placement estimate. The insertion delay then follows the deepest branch, and
-the skew stays within that margin.
+placement estimate. The register tree's root buffer, which drives a single
+tree buffer beside the controller, counts as padding too. The insertion delay
+then follows the deepest branch, and the skew stays within that margin.
+
+A branch can end late because the builder fed it over a long wire, as a gate
+branch at the north-east edge was fed from the north-west in run rel-k. After
+the first trimming pass, each branch that ends more than 5 ps after the 95th
+percentile branch is fed from a tree net within 100 µm that the estimate
+clocks earlier, and trimming runs again. A pass whose trimmed tree ends later
+than the one before is taken back.
 
 .. _spec-resets:
 
