@@ -48,8 +48,9 @@ puts "pin access: [llength $fences] clock gate CLK cuts fenced"
 set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 foreach attempt {1 2 3 4} {
   set route_log $build/reports/5_5_pin_access_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $build/reports/5_5_pin_access.drc \
-                                    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1}} message]} {
+  set route [list detailed_route -output_drc $build/reports/5_5_pin_access.drc \
+    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} {
     break
   }
   set channel [open $route_log]

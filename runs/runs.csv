@@ -102,3 +102,13 @@ rel-l,sign-off,10,147075,5.5,0.0,4.7,,0,28036,signoff run -j 12 --record at comm
 tree-trial-l1,tree,10,,,,,,,,scratch copy of rel-k's stitched database with a leaf feed step not in the flow (leaves over 30 um from their feed moved to the nearest buffer up to 20 ps earlier) and -macro_clustering_max_diameter 25: clk_smp 333.0 to 397.4 ps and clk_mac 302.6 to 361.8 ps on the estimate; not taken
 tree-trial-l2,tree,10,,,,,,,,the same leaf feed step with the stock macro clustering: clk_smp 347.8 to 406.6 ps and clk_mac 266.9 to 336.8 ps on the estimate; not taken
 tree-trial-l3,tree,10,,,,,,,,the same with a 60 ps window: the same figures; not taken
+tree-trial-m1,tree,10,,,,,,,,scratch copy of rel-k's stitched database: gate copies held back from the tree builder and hung beside the nearest leaf buffer at most 8 a feed; 328 of 1174 copies hung on 41 feeds and the stage stopped on check_setup (the rest unclocked); not taken
+tree-trial-m2,tree,10,,,,,,,,the same without a limit: 1174 copies on 19 feeds; clk_smp 265.5 to 1037.5 ps and clk_mac 265.6 to 631.0 ps on the estimate; not taken
+tree-trial-m3,tree,10,,,,,,,,feed step on padded times with the gain unbounded: clk_smp 206.2 to 412.3 ps and clk_mac 276.8 to 353.2 ps on the estimate; not taken
+tree-trial-m4,tree,10,,,,,,,,feed step on padded times with the gain bounded by the need: clk_smp 334.3 to 404.4 ps and clk_mac 278.8 to 334.3 ps; not taken
+tree-trial-m5,tree,10,,,,,,,,feed step on unpadded times within 60 um: clk_smp 328.4 to 410.3 ps and clk_mac 272.5 to 347.5 ps; not taken
+tree-trial-m6,tree,10,,,,,,,,feed step on unpadded times within 100 um: clk_smp 311.7 to 385.1 ps and clk_mac 270.5 to 347.8 ps; taken into the flow at d027869
+rel-m,stitch,10,,,,,,,,clean clone of f35017f with make stitch THREADS=11 from an empty build folder: synthesis to the stitched database
+rel-m,tree,10,,,,,,,,tree stage of d027869 (passes taken back on the deepest unpadded branch): clk_smp 303.9 to 359.1 ps and clk_mac 279.9 to 339.9 ps on the estimate; stopped after the tree stage to take back passes on the latest register
+rel-m,tree,10,,,,,,,,tree stage of e63de87 (taken back on the latest register before trimming): every pass taken back; clk_smp 322.6 to 386.2 ps; stopped in the shift stage
+rel-m,synthesis to ECO,10,,6.6,0.0,2.9,0,0,27952,tree stage of c7c3d61 (taken back on the latest register once trimmed): clk_smp 303.9 to 359.1 ps and clk_mac 279.6 to 327.2 ps on the estimate; global route 26.6 ps without overflow; detailed route 0 violations and -10.2 ps; the ECO's setup pass 6.6 ps; clock report on the ECO database with routed parasitics: clk_smp 357.9 ps at SS (FAIL); stopped in the pin access stage

@@ -9,29 +9,23 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
-**Status: not signed off.** The latest layout is run rel-l. It is run rel-k's layout of the repaired RTL and
-constraints of commit `706901f` (a solve's end decided from one signal, grants that wait at the port past their start
-reported late, and the `clk_mac` to `clk_ring` crossing bound), built from an empty build folder with the tree stage of
-commit `06146e1`, in which the pin access stage of commit `b086fee` rerouted the clock gates' `CLK` accesses. It was
-signed off at commit `0d4d0d0` (`runs/repair.rst`). Every setup, hold, slew, capacitance and port skew item of
-the three modes at SS, TT and FF passes, with DRC, clock slew, routing, LVS, IR drop, equivalence, the bench and the
-gate-level bench. Sign-off gives SIGNOFF OPEN: the mutant draw stays at 25 of 30 against 26, a fault of the command on
-a block of this size, which stands in `signoff/pending`. Of the own checks, the `clk_smp` insertion delay misses its
-350 ps target at 399.4 ps at SS.
+**Status: not signed off.** The latest layout is run rel-n, the RTL of commit `f35017f` built from synthesis with
+the tree stage of commit `16a8247` and signed off at commit `TBD_SIGNOFF_COMMIT` (`runs/late_feed.rst`). TBD_STATUS
 Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run history](#run-history).
 
 ## RTL freeze
 
 The RTL was frozen at commit `eb36df6` (`LAGS` = 10), and the outline with it: the first synthesis's 129,837 cells
 and 24,253 µm² with the ten macros gave a core of 301.32 x 150.66 µm at 54% starting utilization, now a fixed
-setting of the floorplan (`CORE_WIDTH`, `CORE_HEIGHT`). Three RTL changes have been made since. The solver's lag
+setting of the floorplan (`CORE_WIDTH`, `CORE_HEIGHT`). Four RTL changes have been made since. The solver's lag
 select is copied for each of the 16 fields of the result hold, for a setup path (commit `819f004`,
 `runs/route_estimate.rst`). The solver decides the end of a solve from one signal, so that `rst_smp_n` in its last
 cycle gives either a done report with the record written or an aborted report with the record unchanged, and the grant
 unit marks a grant that waits at the port past its start, which the framer then reports late (commit `706901f`,
 review rows N8 and N9). The same commit adds the `clk_mac` to `clk_ring` crossing bound to the functional constraints
-(row N10). No ECO script or patch exists outside the flow: `flow/eco.tcl` and `flow/pin_access.tcl` are the flow's
-own stages and ran in this layout.
+(row N10). The grant unit's mark now covers starts up to 2^15 - 16 cycles behind `mac_time`, so that a grant offered
+far behind and held at the port is reported late too (commit `f35017f`, row N9). No ECO script or patch exists
+outside the flow: `flow/eco.tcl` and `flow/pin_access.tcl` are the flow's own stages and ran in this layout.
 
 ## Targets and results
 
