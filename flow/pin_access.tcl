@@ -3,6 +3,17 @@
 source flow/backend.tcl
 load_backend $build/5_4_eco.odb
 
+# Keep the ECO database when rerouting is off
+# On run rel-n's layout the router stopped three times on registers' SE
+# pins (DRT-1231), and its fourth attempt left three M2 shorts on the nets
+# whose wires had been destroyed, so that layout keeps the ECO database's
+# accesses and sign-off's DRC judges the cuts beside the clock gates.
+if {!$::env(PIN_ACCESS_ROUTE)} {
+  puts "pin access: rerouting off, the ECO database's accesses are kept"
+  save_stage $build/5_5_pin_access.odb
+  exit
+}
+
 # Fence off the clock gates' own V1 cuts
 # Each ASAP7 clock gate draws V1 cuts on its CLK pin, where an M2 bar joins
 # the pin's M1 fingers. The DRC deck wants 23 nm corner to corner between V1
