@@ -178,9 +178,9 @@ The insertion delay from each fast clock port to its registers is budgeted at
 350 ps, controller included. Because the port budgets count from the mean clock
 arrival at the port registers, your clock tree must balance the block's clock
 pin, plus the block's own insertion, against the registers of the front end,
-the equalizer and the MAC. Run rel-l measured 399.4 ps (``clk_smp``), over the
-budget, and 334.7 ps (``clk_mac``) at SS. Take the figure for your own timing
-from the clock tree path arcs of the timing models.
+the equalizer and the MAC. Run rel-n measured 346.9 ps (``clk_smp``) and
+312.8 ps (``clk_mac``) at SS. Take the figure for your own timing from the
+clock tree path arcs of the timing models.
 
 Stream and taps to the equalizer
 --------------------------------
@@ -394,7 +394,7 @@ layout until they are closed.
      - where recorded
    * - mutants over all modules
      - 25 of 30 caught against 26; a fault of the sign-off command on a block of this size, with ``make mutant_traces`` standing in (no survivor changes a defined port value)
-     - Verification in :doc:`specification`, and the sign-offs of runs rel-i to rel-l
-   * - insertion delay of ``clk_smp``
-     - 399.4 ps at SS against 350 ps in run rel-l; skew 60.3 ps against 80, and ``clk_mac`` at 334.7 ps
-     - row R13 of :doc:`design_review`, and the pending list
+     - Verification in :doc:`specification`, and the sign-offs of runs rel-i to rel-n
+   * - DRC rule V1.S.2 at a clock gate's ``CLK`` pin
+     - one marker in run rel-n's drawn windows, a router via 20.6 nm corner to corner from the cell's own V1 cut against 23 nm
+     - the pending list and the run record of rel-n

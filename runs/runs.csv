@@ -112,3 +112,7 @@ rel-m,stitch,10,,,,,,,,clean clone of f35017f with make stitch THREADS=11 from a
 rel-m,tree,10,,,,,,,,tree stage of d027869 (passes taken back on the deepest unpadded branch): clk_smp 303.9 to 359.1 ps and clk_mac 279.9 to 339.9 ps on the estimate; stopped after the tree stage to take back passes on the latest register
 rel-m,tree,10,,,,,,,,tree stage of e63de87 (taken back on the latest register before trimming): every pass taken back; clk_smp 322.6 to 386.2 ps; stopped in the shift stage
 rel-m,synthesis to ECO,10,,6.6,0.0,2.9,0,0,27952,tree stage of c7c3d61 (taken back on the latest register once trimmed): clk_smp 303.9 to 359.1 ps and clk_mac 279.6 to 327.2 ps on the estimate; global route 26.6 ps without overflow; detailed route 0 violations and -10.2 ps; the ECO's setup pass 6.6 ps; clock report on the ECO database with routed parasitics: clk_smp 357.9 ps at SS (FAIL); stopped in the pin access stage
+rel-n,tree to ECO,10,,5.1,0.0,3.2,0,0,27923,rel-m's stitched database and stamps in a clean clone of 16a8247 with make views THREADS=11: tree stage with the register tree's root buffer trimmed as padding: clk_smp 300.8 to 344.1 ps and clk_mac 279.6 to 327.2 ps on the estimate; global route 23.1 ps without overflow; detailed route 0 violations and -18.0 ps; the ECO's setup pass 5.1 ps; clock report on the ECO database with routed parasitics: clk_smp 346.9 ps and clk_mac 312.8 ps at SS
+rel-n,pin access,10,,,,,,13,,pin access stage of be09840 and 325ddd3 (THREADS=12): three attempts stopped on DRT-1231 at registers' SE pins; the fourth ended with 10 cut spacing markers at fences and 3 M2 shorts (2880 s); stopped
+rel-n,pin access to GDS,10,145437,5.1,0.0,3.2,,,27923,pin access stage of 552a6e8 with rerouting off (the ECO database kept) and the final stage; make views THREADS=12; a DEF scan of the ECO database finds five router V1 cuts 18.4 to 20.6 nm corner to corner from clock gate CLK cuts
+rel-n,sign-off,10,145437,5.1,0.0,3.2,,1,27923,make signoff THREADS=14 at commit 3842bbb (no stage reran): SIGNOFF FAIL with 27 passed; drc failed on one V1.S.2 marker at a clock gate CLK pin; mutants open (25 of 30); own checks pass (clk_smp insertion 346.9 ps and clk_mac 312.8 ps at SS), run as separate make targets on the same build

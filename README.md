@@ -10,7 +10,12 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
 **Status: not signed off.** The latest layout is run rel-n, the RTL of commit `f35017f` built from synthesis with
-the tree stage of commit `16a8247` and signed off at commit `TBD_SIGNOFF_COMMIT` (`runs/late_feed.rst`). TBD_STATUS
+the tree stage of commit `16a8247` and signed off at commit `3842bbb` (`runs/late_feed.rst`). Every setup, hold, slew,
+capacitance and port skew item of the three modes at SS, TT and FF passes, with clock slew, routing, LVS, IR drop,
+equivalence, the bench and the gate-level bench, and every own check passes, the insertion delay of `clk_smp` at
+346.9 ps and of `clk_mac` at 312.8 ps at SS included. Sign-off gives SIGNOFF FAIL on one V1.S.2 DRC marker at a clock
+gate's `CLK` pin, which now stands in `signoff/pending`, and the mutant draw stays at 25 of 30 against 26, a fault of
+the command on a block of this size.
 Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run history](#run-history).
 
 ## RTL freeze
@@ -29,76 +34,76 @@ outside the flow: `flow/eco.tcl` and `flow/pin_access.tcl` are the flow's own st
 
 ## Targets and results
 
-Every figure comes from run rel-l (`runs/repair.rst`). Run rel-k built commit `706901f` from an empty build folder
-with `make views THREADS=12` and reran the tree stage and every later stage at commit `06146e1` after the first tree
-stage stopped. In the same clone, `make final` and `make views` at commit `b086fee` reran the pin access and final
-stages, the GDS and the views, and `make signoff THREADS=12` ran at commit `1ab444e`, where no stage reran. Its
-sign-off failed only on the DRC pending row that the layout no longer needed, so the row was removed and
-`signoff run -j 12 --record` ran again on the same build at commit `0d4d0d0`. Sign-off figures are from that run
-(`runs/signoff.csv`, worst paths in `runs/worst_paths.txt` and `runs/path_groups.txt`), own figures from the
-`make backend_checks` of the `make signoff` run, and bench figures from the sign-off's bench runs.
+Every figure comes from run rel-n (`runs/late_feed.rst`). Run rel-m built commit `f35017f` from an empty build folder
+with `make stitch THREADS=11`, and its tree stage and the stages after it ran in the same clone at later commits. Run
+rel-n took rel-m's stitched database and stamps into a clean clone of commit `16a8247`, ran `make views THREADS=11`
+from the tree stage on, and ran the pin access stage, the final stage and the views again at commit `552a6e8` with
+`THREADS=12`. The views were committed (`3842bbb`), and `make signoff THREADS=14` ran there, where no stage reran.
+Sign-off figures are from that run (`runs/signoff.csv`, worst paths in `runs/worst_paths.txt` and
+`runs/path_groups.txt`), own figures from its `make backend_checks`, and bench figures from the sign-off's bench runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, all modes, SS | 0 ps | 5.5 ps (func and capture, `clk_mac`) | sign-off |
-| hold, all modes, SS and FF | 0 ps | 4.7 ps at FF (shift), 4.9 ps (func and capture, `clk_mac`) | sign-off |
-| capture at 1.0 GHz and 800 MHz | met at SS and FF | `clk_smp` setup 21.5 ps, hold 5.2 ps; `clk_mac` 5.5 and 4.9 ps | sign-off, `runs/path_groups.txt` |
-| crossings, sdc, constrained, exceptions | checked | pass; `clk_mac` to `clk_ring` bounded at 1,000 ps (slack 828 ps at SS) | sign-off |
-| port skew at the port registers | 50 ps (`clk_smp`), 62.5 ps (`clk_mac`) | 30.8 ps and 23.6 ps at SS, within the limit in every mode and corner | sign-off clocks |
-| clock slew at the clock pins | 60 ps at TT | 59.4 ps | sign-off clocks |
-| insertion delay from the clock port, SS (FF) | 350 ps | clk_smp **399.4** (264.8), clk_mac 334.7 (219.7), clk_ring 254.1 (161.5) ps | `scripts/clock_report.tcl` |
-| skew per domain, SS (FF) | 80 ps | clk_smp 60.3 (44.9), clk_mac 64.2 (41.8), clk_ring 17.0 (14.5) ps | `scripts/clock_report.tcl` |
-| slew, capacitance, fanout | 320 ps | within the limits, worst slew 295 ps | sign-off electrical |
+| setup, all modes, SS | 0 ps | 5.1 ps (func and capture, `clk_mac`) | sign-off |
+| hold, all modes, SS and FF | 0 ps | 3.2 ps at FF (func, capture and shift, `clk_mac` into SRAM A) | sign-off |
+| capture at 1.0 GHz and 800 MHz | met at SS and FF | `clk_smp` setup 8.4 ps, hold 5.2 ps; `clk_mac` 5.1 and 3.2 ps | sign-off, `runs/path_groups.txt` |
+| crossings, sdc, constrained, exceptions | checked | pass; `clk_mac` to `clk_ring` bounded at 1,000 ps | sign-off |
+| port skew at the port registers | 50 ps (`clk_smp`), 62.5 ps (`clk_mac`) | 19.9 ps and 21.2 ps, the largest in any mode and corner | sign-off clocks |
+| clock slew at the clock pins | 60 ps at TT | 37.9 ps | sign-off clocks |
+| insertion delay from the clock port, SS (FF) | 350 ps | clk_smp 346.9 (228.6), clk_mac 312.8 (205.1), clk_ring 252.9 (158.3) ps | `scripts/clock_report.tcl` |
+| skew per domain, SS (FF) | 80 ps | clk_smp 52.9 (35.4), clk_mac 45.5 (31.1), clk_ring 15.7 (10.7) ps | `scripts/clock_report.tcl` |
+| slew, capacitance, fanout | 320 ps | within the limits, worst slew 305.7 ps | sign-off electrical |
 | static IR drop | 2.5% per rail | 1.99% (VDD), 1.86% (VSS) | sign-off |
-| power | | 148.9 mW on the workload at TT | sign-off |
-| SLVT share | at most 32% of cells | 4.7% (6,984 of 147,075) | `scripts/cell_mix.tcl` |
-| outline, utilization | 46,700 to 46,710 µm²; 54% start, 70% at most | 46,708 µm²; 53.8% at the floorplan, 61.8% final | sign-off goals, `flow/check_floorplan.tcl` |
+| power | | 148.1 mW on the workload at TT | sign-off |
+| SLVT share | at most 32% of cells | 3.8% (5,545 of 145,437) | `scripts/cell_mix.tcl` |
+| outline, utilization | 46,700 to 46,710 µm²; 54% start, 70% at most | 46,708 µm²; 53.8% at the floorplan, 61.5% final | sign-off goals, `flow/check_floorplan.tcl` |
 | signals on M1 to M7 | no violation | M2 to M7, no router marker | route, sign-off routing |
-| DRC, LVS | no class beyond a stock block's; clean | DRC pass, 258 rules without a marker in the 100 of 496 windows that sign-off draws; LVS pass, no short and no open | sign-off |
+| DRC, LVS | no class beyond a stock block's; clean | DRC **fail**, one V1.S.2 marker in the 100 of 496 windows that sign-off draws; LVS pass, no short and no open | sign-off |
 | `rtl` equivalence of the final netlist | pass | pass (7 of 7 items) | sign-off |
 | scan | 16 balanced chains, one domain each | 16 chains of 261 to 1,164, reordered after the tree; the shift simulation passes through every chain | `flow/scan_reorder.tcl`, `tests/scan/shift.py` |
-| clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, no select edge with a clock high, narrowest phase 478.5 ps against 75 ps | `make occ` |
+| clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, no select edge with a clock high, narrowest phase 485.0 ps against 75 ps | `make occ` |
 | coverage | 90% lines and branches | 99.7%, 97.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20; no survivor changes a defined port value (the draw of runs rel-k and rel-l) | sign-off, `make mutant_traces` |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20; no survivor changes a defined port value (the draw of runs rel-k, rel-l and rel-n) | sign-off, `make mutant_traces` |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off |
 | burst spacing | 64 `clk_smp` cycles | 64 | sign-off goals |
 | tap deadline | at most 80 cycles | 60 | sign-off goals |
 | stream delay (data, valid, start) | exactly 96 cycles | 96 to 96 | sign-off goals |
-| cells | 150,000 synthesized at most; 129,837 planned | 130,226 synthesized, 147,075 final | sign-off size, `scripts/cell_mix.tcl` |
+| cells | 150,000 synthesized at most; 129,837 planned | 130,221 synthesized, 145,437 final | sign-off size, `scripts/cell_mix.tcl` |
 
 ## What is closed and open
 
 Closed:
 - The RTL of every unit at full size, with the bit-exact model, the generated cases and the self-checking testbench;
   bench, coverage, equivalence and the gate-level bench pass in sign-off. The bench's `reset_smp` run sweeps
-  `rst_smp_n` across the end of a solve, and its `backpressure` run holds a grant at the port far past its start; both
-  fail on the RTL before commit `706901f` and pass on it (`runs/repair.rst`).
+  `rst_smp_n` across the end of a solve, and its `backpressure` run holds grants at the port far past their start,
+  offered 300 cycles ahead of `mac_time`, 19,995 behind it and 2^15 - 16 behind it; each part fails on the RTL before
+  its repair (`runs/repair.rst`, `runs/late_feed.rst`).
 - The outline is frozen in the flow, and the floorplan places the pins from committed pin order files
   (`flow/pin_order/`), which the hand-off goes with.
 - Setup and hold in func, shift and capture at SS and FF, at-speed capture at 1.0 GHz and 800 MHz, slew, port skew,
-  clock slew, routing, DRC, LVS and IR drop, in run rel-l. Every crossing, `clk_mac` to `clk_ring` included, has its
+  clock slew, routing, LVS and IR drop, in run rel-n. Every crossing, `clk_mac` to `clk_ring` included, has its
   bound and hold false path in every mode where it exists.
-- Skew in every domain, and insertion delay of `clk_mac` and `clk_ring`, at SS and FF in run rel-l.
+- Skew and insertion delay in every domain at SS and FF in run rel-n.
 - The back-end flow runs through every stage in `make`, with gate copies on origins of their own and balanced as sinks
-  of the tree and then driving their registers directly, far branch buffers moved toward their loads, the balancing
-  buffers trimmed, the controllers' gates fed from their port nets, the scan chains reordered after the tree, a
+  of the tree and then driving their registers directly, far branch buffers moved toward their loads, late branches fed
+  from earlier nets and the balancing buffers and the register tree's root buffer trimmed, the controllers' gates fed
+  from their port nets, the scan chains reordered after the tree, a
   threshold-voltage ECO on the routed database in a setup, a functional and a shift pass (`flow/eco.tcl`), a pin
-  access stage that keeps router vias 23 nm from the V1 cuts of the clock gates' `CLK` pins
-  (`flow/pin_access.tcl`), the hand-off views (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the
+  access stage that keeps router vias 23 nm from the V1 cuts of the clock gates' `CLK` pins and routes again the nets
+  of pins that the router finds no access for (`flow/pin_access.tcl`), the hand-off views (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the
   clock controllers simulated on the final netlist with SS and FF delays (`make occ`).
 
 Open (each stands in `signoff/pending` with its figure):
 - The block is not signed off.
-- `clk_smp` insertion delay: 399.4 ps at SS against 350 ps (skew 60.3 ps against 80). The latest registers are
-  ungated ones below three balancing buffers at the root of the register tree (45 ps), and the controller takes 104 ps
-  from the port to its mux output against the 55 ps of the plan. The buffers balance the other branches to two slow
-  ones: the tap output gate copies at the north-east edge, which the tree builder fed from a gate branch in the
-  north-west over 191 µm of wire with a repair buffer, and register leaves in the east zone 38 to 61 µm from their
-  branch buffers. Run rel-j's tree of the RTL before the repair gave 330.6 ps.
+- DRC: one V1.S.2 marker in run rel-n's drawn windows, at (123.61, 137.53). The router's via on a clock gate's `CLK`
+  finger lies 20.6 nm corner to corner from the cell's own V1 cut, against 23 nm, a rule that the tech LEF does not
+  give the router. The layout has five such cuts. The pin access stage, which fenced and rerouted them in run rel-l,
+  stopped on rel-n's routed database with DRT-1231 on registers' `SE` pins and then left three M2 shorts, so its
+  rerouting is off (`PIN_ACCESS_ROUTE = 0`) and the scripts stay in `flow/pin_access.tcl`.
 - The mutants of the current RTL: 25 of 30 against 26. The pending row starts with `tool:`, because sign-off's
   proofs stop at a fixed 20 s of CPU whatever the patience and its analysis of test-pin-only changes is skipped
   as "the design is too large", and four of the five survivors are in those classes. The own check
-  `make mutant_traces` stands in: no survivor of the draws of runs rel-k and rel-l, the same seven as in rel-i, changes a
+  `make mutant_traces` stands in: no survivor of the draws of runs rel-k, rel-l and rel-n, the same seven as in rel-i, changes a
   port value that the interface defines, in any cycle of the twelve runs from two starts (`runs/mutant_traces.rst`).
 - SRAM timing rests on typical-only Liberty views with a 10% derate, so figures through the macros are estimates.
 
@@ -114,6 +119,8 @@ Open (each stands in `signoff/pending` with its figure):
 | rel-j | `9cd0ec5`, sign-off `18eb293` | every stage from an empty build folder; views named by the DEF digest | same layout as rel-i to the byte; SIGNOFF OPEN, 28 passed; every own check passes; mutants open (`runs/clean_rebuild.rst`) |
 | rel-k | `706901f`, tree stage `06146e1`, sign-off `6263ad8` | repaired solve end and held grant, `clk_mac` to `clk_ring` bound; gate copies on distinct origins, branch buffers moved | 27 passed; DRC fails on two V1.S.2 markers and the mutants stay open; `clk_smp` insertion 399.4 ps against 350 (`runs/repair.rst`) |
 | rel-l | `b086fee`, sign-off `0d4d0d0` | rel-k's layout with the clock gates' `CLK` accesses rerouted by the pin access stage | SIGNOFF OPEN, 28 passed; mutants open; `clk_smp` insertion 399.4 ps against 350 (`runs/repair.rst`) |
+| rel-m | `f35017f`, tree stage `c7c3d61` | far-behind grants marked; late branches fed from earlier nets | stopped before the pin access stage: `clk_smp` 357.9 ps at SS on the ECO database (`runs/late_feed.rst`) |
+| rel-n | `f35017f`, tree stage `16a8247`, pin access `552a6e8`, sign-off `3842bbb` | rel-m's placement; the register tree's root buffer trimmed; pin access rerouting off | SIGNOFF FAIL, 27 passed; one V1.S.2 marker; mutants open; every own check passes, `clk_smp` insertion 346.9 ps (`runs/late_feed.rst`) |
 
 `runs/runs.csv` lists every run by stage.
 
