@@ -52,8 +52,6 @@ ROUTE_ADJUSTMENT = 0.0
 # Twelve rounds left 41 markers in one corner beside a register file in run
 # full-4, where full-2 had none after ten.
 ROUTE_ITERATIONS = 20
-# Reroute the clock gates' CLK accesses after the ECO (flow/pin_access.tcl)
-PIN_ACCESS_ROUTE = 0
 ROUTE_SETTINGS = $(CLOCK_LAYERS) $(ROUTE_ADJUSTMENT)
 # Margins for the repair on the global routes
 # Routed setup read 76 and 103 ps worse than the global routes' estimate in
@@ -88,11 +86,11 @@ PYTHON_EXE ?= $(PYTHON)
 FLOW_SCAN_SDC = constraints/func_scan.sdc
 
 export MAX_FANOUT FLOW_SCAN_SDC SHIFT_SDC SHIFT_HOLD_MARGIN SHIFT_PORT_MARGIN SLVT_LEF SLVT_SLOW_LIBS SLVT_FAST_LIBS FAST_LIBS HOLD_MARGIN DONT_USE
-export PIN_ACCESS_ROUTE GATE_REGISTERS GATE_SPAN TRUNK_REGISTER_DISTANCE TREE_SKEW_TARGET TREE_MOVE_GAIN FEED_REACH FEED_WIRE_DELAY FEED_MARGIN FEED_MIN_GAIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SPEF ECO
+export GATE_REGISTERS GATE_SPAN TRUNK_REGISTER_DISTANCE TREE_SKEW_TARGET TREE_MOVE_GAIN FEED_REACH FEED_WIRE_DELAY FEED_MARGIN FEED_MIN_GAIN ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_OPTIONS CLOCK_LAYERS ROUTE_ADJUSTMENT ROUTE_ITERATIONS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_SPEF ECO
 
 BACKEND_TCL = $(COMMON_TCL) flow/backend.tcl
 
-.PHONY: stitch tree reorder cts shift global_route route eco pin_access final gds clock_report cell_mix scan_shift floorplan_final backend_checks signoff
+.PHONY: stitch tree reorder cts shift global_route route eco final gds clock_report cell_mix scan_shift floorplan_final backend_checks signoff
 
 stitch: $(BUILD)/5_1_stitch.odb
 tree: $(BUILD)/5_2_tree.odb
@@ -102,7 +100,6 @@ shift: $(BUILD)/5_2_shift.odb
 global_route: $(BUILD)/5_3_global_route.odb
 route: $(BUILD)/5_3_route.odb
 eco: $(BUILD)/5_4_eco.odb
-pin_access: $(BUILD)/5_5_pin_access.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -154,7 +151,7 @@ $(BUILD)/5_3_global_route.odb: $(STAMPS)/global_route.sig $(BUILD)/5_2_shift.odb
 
 # Route in detail
 $(STAMPS)/route.sig: $(STAMPS)/global_route.sig FORCE
-	$(call sign,route,$< $(BACKEND_TCL) flow/route.tcl,$(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
+	$(call sign,route,$< $(BACKEND_TCL) flow/route.tcl flow/fence.tcl,$(CLOCK_LAYERS) $(ROUTE_ITERATIONS))
 
 $(BUILD)/5_3_route.odb: $(STAMPS)/route.sig $(BUILD)/5_3_global_route.odb
 	$(call run_stage,5_3_route,$(OPENROAD) flow/route.tcl)
@@ -168,18 +165,11 @@ $(BUILD)/5_4_eco.odb: $(STAMPS)/eco.sig $(BUILD)/5_3_route.odb
 	$(call run_stage,5_4_eco,$(OPENROAD) flow/eco.tcl)
 	$(call run_stage,5_4_eco_shift,ECO_MODE=shift $(OPENROAD) flow/eco.tcl)
 
-# Route the clock gates' CLK accesses clear of their own V1 cuts
-$(STAMPS)/pin_access.sig: $(STAMPS)/eco.sig FORCE
-	$(call sign,pin_access,$< $(BACKEND_TCL) flow/pin_access.tcl,$(CLOCK_LAYERS) $(ROUTE_ITERATIONS) $(PIN_ACCESS_ROUTE))
-
-$(BUILD)/5_5_pin_access.odb: $(STAMPS)/pin_access.sig $(BUILD)/5_4_eco.odb
-	$(call run_stage,5_5_pin_access,$(OPENROAD) flow/pin_access.tcl)
-
 # Write the final database, DEF, netlist and parasitics
-$(STAMPS)/final.sig: $(STAMPS)/pin_access.sig FORCE
+$(STAMPS)/final.sig: $(STAMPS)/eco.sig FORCE
 	$(call sign,final,$< $(BACKEND_TCL) flow/final.tcl,)
 
-$(BUILD)/6_final.odb: $(STAMPS)/final.sig $(BUILD)/5_5_pin_access.odb
+$(BUILD)/6_final.odb: $(STAMPS)/final.sig $(BUILD)/5_4_eco.odb
 	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.spef: $(BUILD)/6_final.odb

@@ -1,7 +1,7 @@
 # Final views
 
 source flow/backend.tcl
-load_backend $build/5_5_pin_access.odb
+load_backend $build/5_4_eco.odb
 
 # Write the layout and netlist
 # The database and DEF are written ahead of extraction, which drops the

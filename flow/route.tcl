@@ -5,11 +5,17 @@ load_backend $build/5_3_global_route.odb
 
 # Route in detail
 # The guides come from the global routing stage's database.
+# The clock gates' CLK cuts are fenced first (flow/fence.tcl).
+source flow/fence.tcl
+set fences [fence_clock_gate_cuts]
 set_routing_layers -signal M2-M7 -clock $::env(CLOCK_LAYERS)
 detailed_route \
   -output_drc $build/reports/5_3_route.drc -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed routing"
+foreach fence $fences {
+  odb::dbObstruction_destroy $fence
+}
 
 write_db $build/5_3_detail_route.odb
 
