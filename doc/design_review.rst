@@ -195,7 +195,7 @@ run of full-4 and in the release run on run rel-b.
      - A grant that waited at the port more than 2^15 cycles past its start was framed 2^16 cycles later
      - With ``mac_report_ready`` low and 8 grants outstanding, a ninth grant with a start 300 cycles ahead waits until 34,771 cycles past its start. The framer's signed 16-bit lead then reads +30,765, and a burst that does not exist is framed, sent east, written to the history and reported done.
      - serious
-     - The grant unit compares the offered start with ``mac_time`` in every cycle in which the port is open and marks the grant once its start lies from 7 cycles ahead of ``mac_time`` to 2^15 - 16 behind it, so that a start offered far behind is marked too. The mark travels with the descriptor, and the framer reports a marked grant late. Far starts, which lie at most 2^15 + 11 cycles beyond ``mac_time``, are framed as before.
+     - The grant unit compares the offered start with ``mac_time`` in every cycle in which the port is open and marks the grant once its start lies from 7 cycles ahead of ``mac_time`` to 2^15 - 16 behind it, so that a start offered far behind is marked too. The mark travels with the descriptor, and the framer reports a marked grant late. Far starts of a grant that an idle framer pops, which lie at most 2^15 + 11 cycles beyond ``mac_time``, are framed as before.
      - ``test=backpressure``, whose later parts hold a ninth grant at the port with its start 300 cycles ahead of ``mac_time``, 19,995 behind it and 2^15 - 16 behind it, and require a late report, no ``east_start``, no tap set and no record
    * - N10
      - The ``clk_mac`` to ``clk_ring`` crossing had no crossing bound in func mode

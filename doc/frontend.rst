@@ -113,7 +113,7 @@ pushed. The table follows a grant popped in cycle ``P`` with start field
    * - ``P``
      - ``grant_pop`` high: the framer is idle, ``grant_valid`` is high and ``status_push`` is low
    * - ``P + 1``
-     - check: late if ``S - P < 8`` or the descriptor carries the port's mark of a start passed while it waited, else overlap if the last accepted start ``A`` is recent and ``S - (A + 64) < 0``, else accepted
+     - check: late if ``S - P < 8`` or the descriptor carries the port's mark, else overlap if the last accepted start ``A`` is recent and ``S - (A + 64) < 0``, else accepted
    * - ``P + 2``
      - late or overlap: ``status_push`` with code 1 or 2, and the framer is idle again (next pop at ``P + 3`` or later)
    * - ``S``

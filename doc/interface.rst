@@ -280,7 +280,7 @@ section of :doc:`frontend`.
      - status
      - ``east_start``
      - tap set
-   * - ``S`` minus the count is below 8, or the grant waited at the port past ``S - 8``
+   * - ``S`` minus the count is below 8, or the port marked the grant while it waited (Report FIFO full)
      - late
      - no
      - no
@@ -445,16 +445,18 @@ still go east and the history is still written, since the outstanding limit
 keeps a free FIFO entry for every burst in flight. When 8 grants are
 outstanding, ``mac_grant_ready`` falls and new grants wait at the port. A grant
 that waits past its start minus 8 cycles is reported late once it is taken,
-however long it waits. The port compares the offered start with ``mac_time``
-in every cycle in which no reset, sweep or abort holds ``mac_grant_ready`` low,
+however long it waits. The port compares the offered start with ``mac_time`` in
+every cycle in which no reset, sweep or abort holds ``mac_grant_ready`` low,
 and marks the grant once the start lies from 7 cycles ahead of ``mac_time`` to
-2^15 - 16 behind it. The 16 counts left out cover the legal starts that lie
-more than 2^15 cycles beyond ``mac_time``. A start up to 2^15 - 16 behind
-``mac_time`` is therefore reported late once it has waited, whatever the count
-when it is taken. Offer no start further behind, because the port and the
-framer read it as a far start. For the same reason a start more than 2^15 + 15
-cycles beyond ``mac_time`` reads as one behind it, and it is marked if it waits
-in that cycle.
+2^15 - 16 behind it. The 16 counts left out cover the legal starts of a grant
+that an idle framer pops, which lie at most 2^15 + 11 cycles beyond
+``mac_time``. A start up to 2^15 - 16 behind ``mac_time`` is therefore reported
+late once it has waited, whatever the count when it is taken. Offer no start
+further behind, because the port and the framer read it as a far start. For the
+same reason a start more than 2^15 + 15 cycles beyond ``mac_time`` reads as one
+behind it, and it is marked if it waits in that cycle, so a grant that waits
+with such a start is reported late, even behind a busy framer that would pop it
+less than 2^15 cycles before its start.
 
 Late and overlapping grants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,9 +22,10 @@ and reported done, with an ``east_start``, a tap set and a history record for
 a burst that does not exist.
 
 The window now reaches 2^15 - 16 behind ``mac_time`` (``rtl/grant_unit.sv``,
-commit ``f35017f``). The 16 counts left out hold the legal far starts, which
-lie at most 2^15 + 11 cycles beyond ``mac_time``: it trails the count by up
-to 7 cycles, and an idle framer pops a grant up to 5 cycles after the take.
+commit ``f35017f``). The 16 counts left out hold the legal far starts of a
+grant that an idle framer pops, which lie at most 2^15 + 11 cycles beyond
+``mac_time``: it trails the count by up to 7 cycles, and an idle framer pops
+a grant up to 5 cycles after the take.
 The interface states both bounds.
 
 The bench's ``backpressure`` run holds two more grants at the port with 8
