@@ -100,7 +100,7 @@ run of full-4 and in the release run on run rel-b.
      - Controller 55 ps, tree 260 to 300 ps and leaf gate 55 ps give about 370 ps in LVT.
      - serious
      - SLVT on controllers, tree buffers and leaf gates only, with a budget of 55 + 230 + 55 ps and a flow target of 330 ps.
-     - ``scripts/clock_report.tcl`` on the trees of runs tree-1 to tree-15 and on the routed layouts of runs full-1, full-2 and full-4, for each domain from port to sink at SS and FF. Still open: full-4 measured 432.9 ps (``clk_smp``) and 492.7 ps (``clk_mac``) at SS against the 350 ps that the fix promised, and the redesigned tree gave 420.8 and 348.5 ps in run full-5 and 410.7 and 376.1 ps in runs rel-b and rel-c, the release layout. Gate copies balanced as sinks (run rel-e, not in the flow) met the skew and raised the insertion to 475.4 and 425.4 ps. In the flow they gave 404.9 and 423.4 ps in run rel-f, and with the controllers' gates fed from their port nets 375.2 and 394.8 ps in run rel-h. Closed by run rel-i, where each gate copy drives its registers directly and the tree builder's balancing buffers are trimmed against the deepest unpadded branch: 330.6 and 339.9 ps at SS, 222.0 and 226.6 ps at FF, with skew 49.6 and 56.5 ps at SS. Run rel-j rebuilt the same layout to the byte from an empty build folder and measured the same figures. Open again in run rel-k, the repaired RTL of rows N8 and N9, and in run rel-l, the same layout with its clock gate accesses rerouted: 399.4 ps (``clk_smp``) and 334.7 ps (``clk_mac``) at SS, because three balancing buffers at the root of the register tree balanced it to a gate branch fed over 191 µm. Closed again by run rel-n, whose tree stage feeds late branches from earlier nets and trims the register tree's root buffer as padding: 346.9 and 312.8 ps at SS, 228.6 and 205.1 ps at FF, with skew 52.9 and 45.5 ps at SS. Run rel-m, on the same placement without the root buffer trimmed, measured 357.9 ps (``clk_smp``) on its ECO database.
+     - ``scripts/clock_report.tcl`` on the trees of runs tree-1 to tree-15 and on the routed layouts of runs full-1, full-2 and full-4, for each domain from port to sink at SS and FF. Still open: full-4 measured 432.9 ps (``clk_smp``) and 492.7 ps (``clk_mac``) at SS against the 350 ps that the fix promised, and the redesigned tree gave 420.8 and 348.5 ps in run full-5 and 410.7 and 376.1 ps in runs rel-b and rel-c, the release layout. Gate copies balanced as sinks (run rel-e, not in the flow) met the skew and raised the insertion to 475.4 and 425.4 ps. In the flow they gave 404.9 and 423.4 ps in run rel-f, and with the controllers' gates fed from their port nets 375.2 and 394.8 ps in run rel-h. Closed by run rel-i, where each gate copy drives its registers directly and the tree builder's balancing buffers are trimmed against the deepest unpadded branch: 330.6 and 339.9 ps at SS, 222.0 and 226.6 ps at FF, with skew 49.6 and 56.5 ps at SS. Run rel-j rebuilt the same layout to the byte from an empty build folder and measured the same figures. Open again in run rel-k, the repaired RTL of rows N8 and N9, and in run rel-l, the same layout with its clock gate accesses rerouted: 399.4 ps (``clk_smp``) and 334.7 ps (``clk_mac``) at SS, because three balancing buffers at the root of the register tree balanced it to a gate branch fed over 191 µm. Closed again by run rel-n, whose tree stage feeds late branches from earlier nets and trims the register tree's root buffer as padding: 346.9 and 312.8 ps at SS, 228.6 and 205.1 ps at FF, with skew 52.9 and 45.5 ps at SS. Run rel-o, the same trees routed again with the clock gates' ``CLK`` cuts fenced, measured the same figures. Run rel-m, on the same placement without the root buffer trimmed, measured 357.9 ps (``clk_smp``) on its ECO database.
    * - R14
      - The cell area estimate was too low for the registers listed
      - 10,947 flip-flops alone take 4,000 µm² of the 8,000 assumed.

@@ -178,7 +178,7 @@ The insertion delay from each fast clock port to its registers is budgeted at
 350 ps, controller included. Because the port budgets count from the mean clock
 arrival at the port registers, your clock tree must balance the block's clock
 pin, plus the block's own insertion, against the registers of the front end,
-the equalizer and the MAC. Run rel-n measured 346.9 ps (``clk_smp``) and
+the equalizer and the MAC. Run rel-o measured 346.9 ps (``clk_smp``) and
 312.8 ps (``clk_mac``) at SS. Take the figure for your own timing from the
 clock tree path arcs of the timing models.
 
@@ -394,7 +394,4 @@ layout until they are closed.
      - where recorded
    * - mutants over all modules
      - 25 of 30 caught against 26; a fault of the sign-off command on a block of this size, with ``make mutant_traces`` standing in (no survivor changes a defined port value)
-     - Verification in :doc:`specification`, and the sign-offs of runs rel-i to rel-n
-   * - DRC rule V1.S.2 at a clock gate's ``CLK`` pin
-     - one marker in run rel-n's drawn windows, a router via 20.6 nm corner to corner from the cell's own V1 cut against 23 nm
-     - the pending list and the run record of rel-n
+     - Verification in :doc:`specification`, and the sign-offs of runs rel-i to rel-o

@@ -116,3 +116,7 @@ rel-n,tree to ECO,10,,5.1,0.0,3.2,0,0,27923,rel-m's stitched database and stamps
 rel-n,pin access,10,,,,,,13,,pin access stage of be09840 and 325ddd3 (THREADS=12): three attempts stopped on DRT-1231 at registers' SE pins; the fourth ended with 10 cut spacing markers at fences and 3 M2 shorts (2880 s); stopped
 rel-n,pin access to GDS,10,145437,5.1,0.0,3.2,,,27923,pin access stage of 552a6e8 with rerouting off (the ECO database kept) and the final stage; make views THREADS=12; a DEF scan of the ECO database finds five router V1 cuts 18.4 to 20.6 nm corner to corner from clock gate CLK cuts
 rel-n,sign-off,10,145437,5.1,0.0,3.2,,1,27923,make signoff THREADS=14 at commit 3842bbb (no stage reran): SIGNOFF FAIL with 27 passed; drc failed on one V1.S.2 marker at a clock gate CLK pin; mutants open (25 of 30); own checks pass (clk_smp insertion 346.9 ps and clk_mac 312.8 ps at SS), run as separate make targets on the same build
+rel-o,route,10,,-18.0,-100.9,3.2,,0,27923,route stage of 9ad4deb on a copy of rel-n's build (make route THREADS=14; only the route stage reran): 6588 clock gate CLK cuts fenced before detailed routing; 46449 violations after the first pass and 0 after the last (3725 s)
+rel-o,ECO to GDS,10,145437,5.1,0.0,3.2,,,27923,make views THREADS=14: ECO swapped 11 cells; a DEF scan of the final database finds no router V1 cut diagonally within 23 nm of a clock gate CLK cut (five in rel-n)
+rel-o,sign-off,10,145437,5.1,0.0,3.2,,0,27923,make signoff THREADS=11 at c37873b (no stage reran): SIGNOFF FAIL with 27 passed; drc failed only because nothing fell under the V1.S.2 pending row; mutants open (25 of 30); own checks pass (clk_smp insertion 346.9 ps and clk_mac 312.8 ps at SS)
+rel-o,sign-off,10,145437,5.1,0.0,3.2,,0,27923,signoff run --record at 262d136 on the same build after the V1.S.2 pending row was removed: SIGNOFF OPEN with 28 passed; mutants open (25 of 30); DRC of seeds 2 and 3 (200 more windows) run alone pass

@@ -10,7 +10,7 @@ mousebird_bce,exceptions,32
 mousebird_bce,hold_slack_ns,0.003243
 mousebird_bce,max_delays_ns,1
 mousebird_bce,period_ns,1
-mousebird_bce,power_mw,148.149
+mousebird_bce,power_mw,148.15
 mousebird_bce,setup_slack_ns,0.005082
 mousebird_bce,synth_cells,130221
 mousebird_bce,timed_endpoints,114030

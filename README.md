@@ -9,13 +9,12 @@ one flat ASAP7 block, `mousebird_bce`, with ten SRAMs and the clocks `clk_smp` (
 
 ![Routed layout, metal layers M2 to M9](runs/routed.png)
 
-**Status: not signed off.** The latest layout is run rel-n, the RTL of commit `f35017f` built from synthesis with
-the tree stage of commit `16a8247` and signed off at commit `3842bbb` (`runs/late_feed.rst`). Every setup, hold, slew,
-capacitance and port skew item of the three modes at SS, TT and FF passes, with clock slew, routing, LVS, IR drop,
-equivalence, the bench and the gate-level bench, and every own check passes, the insertion delay of `clk_smp` at
-346.9 ps and of `clk_mac` at 312.8 ps at SS included. Sign-off gives SIGNOFF FAIL on one V1.S.2 DRC marker at a clock
-gate's `CLK` pin, which now stands in `signoff/pending`, and the mutant draw stays at 25 of 30 against 26, a fault of
-the command on a block of this size.
+**Status: not signed off.** The latest layout is run rel-o, the RTL of commit `f35017f` with the tree stage of commit
+`16a8247`, routed in detail with the clock gates' own V1 cuts fenced (commit `9ad4deb`) and signed off at commit
+`262d136` (`runs/route_fence.rst`). Every other item of the command passes in func, shift and capture at SS, TT and
+FF, DRC in the windows that it draws included, and every own check passes, the insertion delay of `clk_smp` at 346.9 ps and of `clk_mac` at 312.8 ps
+at SS included. Sign-off gives SIGNOFF OPEN on one item only: the mutant draw stays at 25 of 30 against 26, a fault of
+the command on a block of this size that stands in `signoff/pending`.
 Release 1.0 is commit `bacb4e8` (run rel-c, `runs/release.rst`); see [Run history](#run-history).
 
 ## RTL freeze
@@ -30,17 +29,22 @@ unit marks a grant that waits at the port past its start, which the framer then 
 review rows N8 and N9). The same commit adds the `clk_mac` to `clk_ring` crossing bound to the functional constraints
 (row N10). The grant unit's mark now covers starts up to 2^15 - 16 cycles behind `mac_time`, so that a grant offered
 far behind and held at the port is reported late too (commit `f35017f`, row N9). No ECO script or patch exists
-outside the flow: `flow/eco.tcl` and `flow/pin_access.tcl` are the flow's own stages and ran in this layout.
+outside the flow except `eco/pin_access.tcl`, which this layout does not need: it fences the clock gates' `CLK`
+cuts on a routed database and routes it again, and it ran as the flow's pin access stage on rel-l's layout at commit
+`b086fee` and, with its rerouting off, on rel-n's at commit `552a6e8`. `flow/eco.tcl` is the flow's own ECO stage and
+ran in this layout.
 
 ## Targets and results
 
-Every figure comes from run rel-n (`runs/late_feed.rst`). Run rel-m built commit `f35017f` from an empty build folder
-with `make stitch THREADS=11`, and its tree stage and the stages after it ran in the same clone at later commits. Run
-rel-n took rel-m's stitched database and stamps into a clean clone of commit `16a8247`, ran `make views THREADS=11`
-from the tree stage on, and ran the pin access stage, the final stage and the views again at commit `552a6e8` with
-`THREADS=12`. The views were committed (`3842bbb`), and `make signoff THREADS=14` ran there, where no stage reran.
-Sign-off figures are from that run (`runs/signoff.csv`, worst paths in `runs/worst_paths.txt` and
-`runs/path_groups.txt`), own figures from its `make backend_checks`, and bench figures from the sign-off's bench runs.
+Every figure comes from run rel-o (`runs/route_fence.rst`). Run rel-m built commit `f35017f` from an empty build
+folder with `make stitch THREADS=11`. Run rel-n took rel-m's stitched database and stamps into a clean clone of commit
+`16a8247` and ran every stage from the tree on with `THREADS=11` (`runs/late_feed.rst`). Run rel-o took a copy of
+rel-n's build folder into a clean clone of commit `9ad4deb`, where `make route THREADS=14` reran only the route stage
+and `make views THREADS=14` the ECO, final, GDS and view stages. The views were committed (`c37873b`), and
+`make signoff THREADS=11` ran there, where no stage reran. That run failed only on the V1.S.2 pending row, which no
+marker fell under, and the own figures come from its `make backend_checks`. Once the row was removed, `signoff run
+--record` ran again on the same build at commit `262d136`. Sign-off figures are from that run (`runs/signoff.csv`,
+worst paths in `runs/worst_paths.txt` and `runs/path_groups.txt`), and bench figures from its bench runs.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -58,12 +62,12 @@ Sign-off figures are from that run (`runs/signoff.csv`, worst paths in `runs/wor
 | SLVT share | at most 32% of cells | 3.8% (5,545 of 145,437) | `scripts/cell_mix.tcl` |
 | outline, utilization | 46,700 to 46,710 µm²; 54% start, 70% at most | 46,708 µm²; 53.8% at the floorplan, 61.5% final | sign-off goals, `flow/check_floorplan.tcl` |
 | signals on M1 to M7 | no violation | M2 to M7, no router marker | route, sign-off routing |
-| DRC, LVS | no class beyond a stock block's; clean | DRC **fail**, one V1.S.2 marker in the 100 of 496 windows that sign-off draws; LVS pass, no short and no open | sign-off |
+| DRC, LVS | no class beyond a stock block's; clean | DRC pass, no marker beyond a stock block's classes in the 100 of 496 windows that sign-off draws, and none in the draws of `--seed 2` and `--seed 3` run alone; LVS pass, no short and no open | sign-off |
 | `rtl` equivalence of the final netlist | pass | pass (7 of 7 items) | sign-off |
 | scan | 16 balanced chains, one domain each | 16 chains of 261 to 1,164, reordered after the tree; the shift simulation passes through every chain | `flow/scan_reorder.tcl`, `tests/scan/shift.py` |
 | clock controllers | two pulses per capture, no runt | 2,000 captures a seed for four seeds at SS and FF on the final netlist, no select edge with a clock high, narrowest phase 485.0 ps against 75 ps | `make occ` |
 | coverage | 90% lines and branches | 99.7%, 97.8% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20; no survivor changes a defined port value (the draw of runs rel-k, rel-l and rel-n) | sign-off, `make mutant_traces` |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20; no survivor changes a defined port value (the draw of runs rel-k to rel-o) | sign-off, `make mutant_traces` |
 | gate-level bench | every run on both netlists | 24 of 24 | sign-off |
 | burst spacing | 64 `clk_smp` cycles | 64 | sign-off goals |
 | tap deadline | at most 80 cycles | 60 | sign-off goals |
@@ -81,29 +85,23 @@ Closed:
 - The outline is frozen in the flow, and the floorplan places the pins from committed pin order files
   (`flow/pin_order/`), which the hand-off goes with.
 - Setup and hold in func, shift and capture at SS and FF, at-speed capture at 1.0 GHz and 800 MHz, slew, port skew,
-  clock slew, routing, LVS and IR drop, in run rel-n. Every crossing, `clk_mac` to `clk_ring` included, has its
+  clock slew, routing, DRC, LVS and IR drop, in run rel-o. Every crossing, `clk_mac` to `clk_ring` included, has its
   bound and hold false path in every mode where it exists.
-- Skew and insertion delay in every domain at SS and FF in run rel-n.
+- Skew and insertion delay in every domain at SS and FF in run rel-o.
 - The back-end flow runs through every stage in `make`, with gate copies on origins of their own and balanced as sinks
   of the tree and then driving their registers directly, far branch buffers moved toward their loads, late branches fed
   from earlier nets and the balancing buffers and the register tree's root buffer trimmed, the controllers' gates fed
-  from their port nets, the scan chains reordered after the tree, a
-  threshold-voltage ECO on the routed database in a setup, a functional and a shift pass (`flow/eco.tcl`), a pin
-  access stage that keeps router vias 23 nm from the V1 cuts of the clock gates' `CLK` pins and routes again the nets
-  of pins that the router finds no access for (`flow/pin_access.tcl`), the hand-off views (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the
+  from their port nets, the scan chains reordered after the tree, detailed routing with the V1 cuts of the clock gates' `CLK` pins fenced so that router vias keep 23 nm from them
+  (`flow/fence.tcl`), a threshold-voltage ECO on the routed database in a setup, a functional and a shift pass
+  (`flow/eco.tcl`), the hand-off views (`make views`, with the LEF and Liberty committed in `views/` and held equal by sign-off), and the
   clock controllers simulated on the final netlist with SS and FF delays (`make occ`).
 
 Open (each stands in `signoff/pending` with its figure):
 - The block is not signed off.
-- DRC: one V1.S.2 marker in run rel-n's drawn windows, at (123.61, 137.53). The router's via on a clock gate's `CLK`
-  finger lies 20.6 nm corner to corner from the cell's own V1 cut, against 23 nm, a rule that the tech LEF does not
-  give the router. The layout has five such cuts. The pin access stage, which fenced and rerouted them in run rel-l,
-  stopped on rel-n's routed database with DRT-1231 on registers' `SE` pins and then left three M2 shorts, so its
-  rerouting is off (`PIN_ACCESS_ROUTE = 0`) and the scripts stay in `flow/pin_access.tcl`.
 - The mutants of the current RTL: 25 of 30 against 26. The pending row starts with `tool:`, because sign-off's
   proofs stop at a fixed 20 s of CPU whatever the patience and its analysis of test-pin-only changes is skipped
   as "the design is too large", and four of the five survivors are in those classes. The own check
-  `make mutant_traces` stands in: no survivor of the draws of runs rel-k, rel-l and rel-n, the same seven as in rel-i, changes a
+  `make mutant_traces` stands in: no survivor of the draws of runs rel-k, rel-l, rel-n and rel-o, the same seven as in rel-i, changes a
   port value that the interface defines, in any cycle of the twelve runs from two starts (`runs/mutant_traces.rst`).
 - SRAM timing rests on typical-only Liberty views with a 10% derate, so figures through the macros are estimates.
 
@@ -121,6 +119,7 @@ Open (each stands in `signoff/pending` with its figure):
 | rel-l | `b086fee`, sign-off `0d4d0d0` | rel-k's layout with the clock gates' `CLK` accesses rerouted by the pin access stage | SIGNOFF OPEN, 28 passed; mutants open; `clk_smp` insertion 399.4 ps against 350 (`runs/repair.rst`) |
 | rel-m | `f35017f`, tree stage `c7c3d61` | far-behind grants marked; late branches fed from earlier nets | stopped before the pin access stage: `clk_smp` 357.9 ps at SS on the ECO database (`runs/late_feed.rst`) |
 | rel-n | `f35017f`, tree stage `16a8247`, pin access `552a6e8`, sign-off `3842bbb` | rel-m's placement; the register tree's root buffer trimmed; pin access rerouting off | SIGNOFF FAIL, 27 passed; one V1.S.2 marker; mutants open; every own check passes, `clk_smp` insertion 346.9 ps (`runs/late_feed.rst`) |
+| rel-o | `9ad4deb`, sign-off `c37873b` and `262d136` | rel-n's global routes routed again with the clock gates' `CLK` cuts fenced | SIGNOFF OPEN, 28 passed; mutants open; every own check passes (`runs/route_fence.rst`) |
 
 `runs/runs.csv` lists every run by stage.
 
@@ -135,7 +134,7 @@ sign-off command `signoff`, which is the project's sign-off: only its `SIGNOFF P
 | `.ci/run` | the test command of CI: `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make synth`, `floorplan`, `scan`, `global_place`, `place` | the front stages of the flow; each writes one database under `build/flow/` and reruns when its inputs' content changes |
-| `make stitch`, `tree`, `reorder`, `cts`, `shift`, `global_route`, `route`, `eco`, `pin_access`, `final`, `gds` | the back-end stages: scan stitching, port buffers and clock trees, scan chain reorder on the trees, timing repair, shift-mode hold repair, global routing with repair, detailed routing, the threshold-voltage ECO on the routed database in a setup, a functional and a shift pass (`ECO=0` turns it off), the clock gates' pin accesses routed again clear of their own V1 cuts, final database and the GDS |
+| `make stitch`, `tree`, `reorder`, `cts`, `shift`, `global_route`, `route`, `eco`, `final`, `gds` | the back-end stages: scan stitching, port buffers and clock trees, scan chain reorder on the trees, timing repair, shift-mode hold repair, global routing with repair, detailed routing with the clock gates' own V1 cuts fenced, the threshold-voltage ECO on the routed database in a setup, a functional and a shift pass (`ECO=0` turns it off), final database and the GDS |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, abstract LEF, Liberty for each mode at SS and FF, netlists, SPEF and SDC |
 | `make signoff` | every stage from a clean checkout, then `signoff run` and every own check below; it fails if either fails |
 | `make clock_report`, `cell_mix`, `scan_shift`, `floorplan_final`, `xprop`, `occ`, `mutant_traces` | the own checks: skew and insertion per domain at SS and FF, utilization and SLVT share, scan shift through every chain of the final netlist, floorplan and scan targets on the final layout, the four-state reset simulation, the clock controller simulation, and the port traces of the sign-off run's surviving mutants against the unmutated RTL |
@@ -157,6 +156,7 @@ same build with a second run beside it, took 4 h 28 min for the whole of `make s
 | `tests/` | generated cases, unit benches, the controller, four-state and scan shift simulations, simulation models of kit cells |
 | `constraints/` | one SDC for each mode, and one for the stitched scan ports in functional mode |
 | `flow/`, `scripts/`, `Makefile` | the Tcl flow and its own checks |
+| `eco/` | the clock gate access reroute of a routed database, outside the build (see RTL freeze) |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the run table, run records, worst-path excerpts and the layout pictures |
