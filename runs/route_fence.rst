@@ -5,7 +5,12 @@ Run rel-o routes run rel-n's layout again with the clock gates' own V1 cuts
 fenced before the route stage's detailed routing, and signs it off in func,
 shift and capture at SS and FF. Its placement, clock trees and global routes
 are rel-n's, so it carries the same RTL (commit ``f35017f``) and the same
-trees as rel-n.
+trees as rel-n (``runs/late_feed.rst``): the grant port's mark of a waiting
+grant whose start lies up to 2^15 - 16 cycles behind ``mac_time`` (review row
+N9), tested by the ``backpressure`` run's grants held 19,995 and 2^15 - 16
+cycles behind, and the tree stage that feeds late branches and trims the
+register tree's root buffer, so that ``clk_smp`` meets its 350 ps insertion
+target at SS again.
 
 Cause
 -----
